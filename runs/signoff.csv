@@ -8,10 +8,10 @@ hpxl_part,core_area_um2,16346.2
 hpxl_part,die_area_um2,16914.6
 hpxl_part,excepted_endpoints,8
 hpxl_part,exceptions,6
-hpxl_part,hold_slack_ns,-0.003364
+hpxl_part,hold_slack_ns,0.003697
 hpxl_part,max_delays_ns,0.889
 hpxl_part,period_ns,0.889
-hpxl_part,power_mw,80.1613
+hpxl_part,power_mw,80.1612
 hpxl_part,setup_slack_ns,0.001753
 hpxl_part,synth_cells,53291
 hpxl_part,timed_endpoints,26396

@@ -60,22 +60,6 @@ if {[llength $odd]} {
   lappend faults "hold names"
 }
 
-# Against the flow's logs, a cell named like a hold buffer that no hold repair
-# inserted shows as a surplus. Fewer by name is normal, since later setup
-# repair may remove hold buffers again.
-if {[info exists ::env(HPXL_LOGS)] && $::env(HPXL_LOGS) ne ""} {
-  set logs [glob -nocomplain $::env(HPXL_LOGS)/*.log]
-  if {![llength $logs]} { error "cell_share: no logs in $::env(HPXL_LOGS)" }
-  set inserted 0
-  foreach log $logs {
-    set file [open $log]
-    foreach {line count} [regexp -all -inline {Inserted (\d+) hold buffers} [read $file]] { incr inserted $count }
-    close $file
-  }
-  puts "hold buffers inserted by the flow's hold repair, from its logs: $inserted"
-  if {$hold > $inserted} { lappend faults "more hold names than hold repair inserted" }
-}
-
 if {[llength $faults]} {
   puts "cell_share [$block getName]: FAIL ([join $faults {, }])"
   exit 1

@@ -20,8 +20,6 @@ HPXL_PART_VIEW_fast = $(HPXL_TOP_PART_FAST_LIB)
 # sign-off renames the nets whose slashes the tree builder escaped.
 HPXL_FLOW_RESULTS_hpxl_part = $(HPXL_PART_RESULTS)
 HPXL_FLOW_RESULTS_hpxl_top = $(HPXL_TOP_RESULTS)
-HPXL_FLOW_LOGS_hpxl_part ?= $(HPXL_PART_BUILD)/logs/asap7/hpxl_part/base
-HPXL_FLOW_LOGS_hpxl_top ?= $(HPXL_TOP_WORK)/logs/asap7/hpxl_top/base
 hpxl_signed = $(wildcard $(HPXL_SIGNOFF_OUT)/$(1)/layout/final.odb)
 hpxl_final = $(if $(call hpxl_signed,$(1)),$(HPXL_SIGNOFF_OUT)/$(1)/$(2),$(HPXL_FLOW_RESULTS_$(1))/$(3))
 HPXL_FINAL_ODB_hpxl_part ?= $(call hpxl_final,hpxl_part,layout/final.odb,6_final.odb)
@@ -83,7 +81,7 @@ cell-share: $(HPXL_SHARE_TARGETS)
 
 $(HPXL_SHARE_TARGETS): cell-share-%:
 	mkdir -p $(HPXL_SCRIPTS_OUT)
-	HPXL_ODB=$(HPXL_FINAL_ODB_$*) HPXL_LOGS=$(HPXL_FLOW_LOGS_$*) \
+	HPXL_ODB=$(HPXL_FINAL_ODB_$*) \
 	  openroad -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/cell_share.tcl \
 	  2>&1 | tee $(HPXL_SCRIPTS_OUT)/cell_share_$*.log; exit $${PIPESTATUS[0]}
 

@@ -23,16 +23,17 @@ HPXL_PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=8
 
 # Stages through placement read config.mk only up to its clock tree section,
-# so that later settings leave them alone.
+# and the clock tree and routing up to its final report section, so that later
+# settings leave them alone.
 HPXL_PART_FLOW = flow/common/checks.tcl scripts/scan.tcl
 HPXL_PART_SYNTH_INPUTS = $(HPXL_PART_FLOW) $(HPXL_PART_RTL) constraints/hpxl_part.func.sdc
 HPXL_PART_FLOORPLAN_INPUTS = $(HPXL_PART_FLOW) constraints/hpxl_part.func.sdc \
   $(addprefix flow/hpxl_part/,outline.tcl plan.tcl pins.tcl macros.tcl macro_check.tcl pdn.tcl pdn_check.tcl scan_swap.tcl)
 HPXL_PART_GLOBAL_PLACE_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/scan_stitch.tcl
 HPXL_PART_PLACE_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/place_report.tcl
-HPXL_PART_CTS_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk $(addprefix flow/hpxl_part/,cts_pre.tcl cts_post.tcl)
-HPXL_PART_ROUTE_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk
-HPXL_PART_FINISH_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk
+HPXL_PART_CTS_INPUTS = $(HPXL_PART_FLOW) $(addprefix flow/hpxl_part/,cts_pre.tcl cts_post.tcl)
+HPXL_PART_ROUTE_INPUTS = $(HPXL_PART_FLOW)
+HPXL_PART_FINISH_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk flow/common/eco_hold.tcl flow/common/eco_apply.tcl
 HPXL_PART_VIEWS_INPUTS = flow/hpxl_part/config.mk flow/hpxl_part/views.tcl constraints/hpxl_part.func.sdc
 
 .PHONY: hpxl_part-synth hpxl_part-floorplan hpxl_part-global-place hpxl_part-place
@@ -49,7 +50,8 @@ hpxl_part-place: $(HPXL_PART_RESULTS)/3_place.odb
 # change
 $(HPXL_PART_STAMPS)/%.hash: hpxl_part-force
 	@mkdir -p $(@D)
-	@{ sed '/^# clock tree/,$$d' flow/hpxl_part/config.mk | sha256sum; sha256sum $(HPXL_PART_$*_INPUTS); } > $@.new
+	@{ sed '/^# $(if $(filter CTS ROUTE,$*),final report,clock tree)$$/,$$d' flow/hpxl_part/config.mk | sha256sum; \
+	  sha256sum $(HPXL_PART_$*_INPUTS); } > $@.new
 	@echo "$(HPXL_PART_SYNTH_DONT_USE) / $(HPXL_PART_DONT_USE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -79,11 +81,14 @@ hpxl_part-route: $(HPXL_PART_RESULTS)/5_route.odb
 $(HPXL_PART_RESULTS)/5_route.odb: $(HPXL_PART_RESULTS)/4_cts.odb $(HPXL_PART_STAMPS)/ROUTE.hash
 	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, netlist, SPEF and GDS
+# final database, netlist, SPEF and GDS, with the hold swaps chosen between
+# fill and the final report
 hpxl_part-finish: $(HPXL_PART_RESULTS)/6_final.gds
 
 $(HPXL_PART_RESULTS)/6_final.gds: $(HPXL_PART_RESULTS)/5_route.odb $(HPXL_PART_STAMPS)/FINISH.hash
-	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report
 	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" do-gds
 
 # Hand-off views of the routed partition: abstract and one Liberty view per

@@ -38,7 +38,10 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export SPINE_WIDTH = 24
+# The spine is 30 um wide and placed at half density. At 24 um and 0.75 the
+# north end, where the rasterizer's inputs turn into the spine beside the
+# aligner, overflowed global routing 1,128 times (run T4).
+export SPINE_WIDTH = 30
 export EDGE_CHANNEL = 8
 export MIDDLE_CHANNEL = 12
 export CLOCK_CORRIDOR = 4
@@ -54,7 +57,7 @@ export POST_PDN_TCL = $(HPXL_FLOW)/pdn_open.tcl
 
 # global placement
 export PRE_GLOBAL_PLACE_TCL = $(HPXL_FLOW)/spine.tcl
-export PLACE_DENSITY = 0.75
+export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(HPXL_FLOW)/scan_stitch.tcl
 export HPXL_SCAN_CHAINS = 8
 export HPXL_SCAN_MAX = 1000
@@ -86,16 +89,13 @@ export SKIP_REPORT_METRICS = 1
 # roots of the APB clock gates' trees overflowed 180 times over at their pins
 # in the north channel.
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
-# The north end of the spine does not route without overflow (about 1,100
-# track overflows, most of them on M6), and 30 rounds of the global router's
-# rip-up took over half an hour a round without clearing it. Global routing
-# stops after five rounds with the overflow left to the detailed router, and
-# the repair at global route, whose incremental reroutes met the same
-# congestion, is skipped.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
-export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/layer_rc.tcl
+# Hold is repaired once more on the routed database by threshold-voltage swaps
+# alone, with the partition's margins, chosen by eco_hold.tcl ahead of the
+# final report.
+export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_pre.tcl
+export HPXL_ECO_HOLD_MARGIN = 8
+export HPXL_ECO_SETUP_MARGIN = 5
 export POST_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_post.tcl
 export ADDITIONAL_GDS = $(PART_GDS)
