@@ -164,6 +164,25 @@ its clock arrives at the level of the flops around it. Only leaves that reach
 gate stops while the lane is idle. Hung on a leaf directly, a register file's
 two clock pins broke the clock slew limit in the first pass.
 
+Timing repair
+-------------
+
+Setup is repaired with a margin of 15 ps and hold with one of 10 ps, at the
+clock tree once the SDC has been read again on the built tree, and at global
+route. The routed database then goes through a timing ECO of threshold-voltage
+swaps alone (``flow/common/eco_swap.tcl``), between fill and the final report.
+On extracted parasitics, a cell on a failing setup path takes the next faster
+voltage, and a cell on a path under 8 ps of hold the next slower one. ASAP7
+draws the three voltages of a cell with one footprint and the same pins, so the
+routing stays as it is. A swap is undone when it leaves setup under 5 ps or hold
+under 8 ps at the cell. The hold margin is 8 ps, because sign-off's extraction
+put the one hold miss of record P5 2.2 ps below the flow's.
+
+The swaps are chosen in an OpenROAD session of their own and applied as
+commands by the final report, since a database written after extraction in the
+same session lost five M2 shapes from its GDS (record P6). The top uses the same
+stage with the same margins.
+
 Partition budgets
 -----------------
 
@@ -197,10 +216,11 @@ Top floorplan
 
 The top places ``u_part0`` R0 (north-west), ``u_part1`` MY (north-east),
 ``u_part2`` MX (south-west) and ``u_part3`` R180 (south-east) around a
-north-south spine about 24 um wide that holds all top logic, so that the four
+north-south spine 30 um wide that holds all top logic, so that the four
 clock pins mirror about the die centre. An 8 um channel between each partition
 and the die edge holds the shader links' port buffers, and the north and south
-pairs are at most 12 um apart. From the current partition die of 106.5 x 158.8 um
-the top die is then about 2 x 106.5 + 24 + 2 x 8 = 253 um wide and
+pairs are at most 12 um apart. From the routed partition's 106.5 x 158.8 um the
+top die is then about 2 x 106.5 + 30 + 2 x 8 = 259 um wide and
 2 x 158.8 + 12 + 2 x 8 = 346 um tall, against the plan's estimate of
-210 x 280 um. The top level document gives its pins, grid and clock tree.
+210 x 280 um. The spine is wider than the plan's 24 um because its north end
+did not route at that width. The top level document gives its pins, grid and clock tree.

@@ -46,25 +46,31 @@ stays within the 12 um limit. The core is inset by four rows (1.08 um) from the
 die edge, and the rows stop 1.08 um short of each partition.
 
 The table gives the figures for the planned partition outline and for the
-present partition, whose abstract was taken from its placed database. Both are
-estimates until the hardened partition's own abstract is used.
+routed partition of record P6.
 
 =====================  ===========  ===================  ===================
-item                   target       planned partition    present partition
+item                   plan         planned partition    routed partition
 =====================  ===========  ===================  ===================
-partition                           84.024 x 126.360     106.488 x 158.760
-spine width            about 24 um  24.408               24.408
+partition                           84.024 x 126.360     106.542 x 158.760
+spine width            about 24 um  30.024               30.402
 edge channel, x        8 um         8.208                8.208
 edge channel, y        8 um         8.640                8.640
 middle channel         at most 12   11.880               11.880
-die                    210 x 280    208.872 x 281.880    253.800 x 346.680
-core                                206.712 x 279.720    251.640 x 344.520
+die                    210 x 280    214.488 x 281.880    259.902 x 346.680
+core                                212.328 x 279.720    257.742 x 344.520
 =====================  ===========  ===================  ===================
 
-All figures are in um. The present partition's height of 588 rows is an odd
-multiple of four, so all four copies land on the rows and the M4 tracks, and
-the four clock pins lie 12.300 um either side of the die centre in x and
-85.296 um either side of it in y.
+All figures are in um. The spine is 30 um wide (``SPINE_WIDTH``), not the plan's
+24 um. At 24 um and a placement density of 0.75, global routing overflowed 1,128
+times at the spine's north end, where the rasterizer's inputs, the aligner and
+the slot ring meet (record T4). A trial global route of the same netlist at
+24 um and a density of 0.5 left 147 overflows after five rounds of rip-up, and
+at 30 um 31, which the flow's 30 rounds cleared (record T5).
+
+The routed partition's height of 588 rows is an odd multiple of four, so all
+four copies land on the rows and the M4 tracks, and the four clock pins lie
+15.297 um either side of the die centre in x and 85.296 um either side of it
+in y.
 
 Pins
 ~~~~
@@ -76,14 +82,19 @@ placement. Nothing moves them afterwards.
 ports                          edge           layer  placement
 =============================  =============  =====  ==============================================
 clk                            north          M5     track nearest the die centre
-rst_n, rast_quad_*, apb_*      north          M5     eastward from clk, in that order
-rast_prim_*, scan_*            north          M5     westward from clk, in that order
+rst_n, rast_quad_*, apb_*,     north          M5     eastward from clk, in that order
+scan_*
+rast_prim_*                    north          M5     westward from clk
 shN_*, N = 0 and 2             west           M4     level with the u_partN pin of the same name
 shN_*, N = 1 and 3             east           M4     level with the u_partN pin of the same name
 =============================  =============  =====  ==============================================
 
-North pins are two tracks apart, with four tracks between groups and each bus
-in index order. A shader link pin on the same M4 track as its partition pin
+North pins take every M5 track, with four free tracks between groups and each
+bus in index order, so that all of them lie over the spine and each wire can
+leave its pin straight down its own track. With the pins two tracks apart and the
+scan ports west of ``clk``, about 13 um of pins lay over ``u_part0``, and
+detailed routing stalled at 346 violations where their wires turned into the
+spine (record T5). A shader link pin on the same M4 track as its partition pin
 gives a straight wire across the edge channel, where its port buffer sits.
 
 Clock corridor
@@ -169,12 +180,10 @@ feeding the nearest M9 strap of its net at three points under its 16 um pad.
 Placement
 ~~~~~~~~~
 
-The top's cells are placed at a density of 0.75, and timing is judged at SS and
-FF. Until the partition's Liberty views exist the copies are black boxes with
-only their abstract, so paths into and out of them are not timed. With the planned partition
-outline, at 0.60 the logic spread over about 160 um of the spine's length and
-the worst path after placement missed by 310 ps, against 133 ps at 0.75. A
-trial global route at 0.75 had no overflow.
+The top's cells are placed at a density of 0.5, and timing is judged at SS and
+FF. At 0.75 the north 100 um of the spine were 55 to 70% full while its south
+half held almost nothing, and global routing overflowed there (record T4). At
+0.5 the logic spreads down the spine to about 140 um from the south edge.
 
 The retiming stages of ``u_spine`` are spread along the spine by placement
 regions. Each of its registers is found by tracing from the partition pins
@@ -189,24 +198,22 @@ at the north edge.
 Registers with nearby aims share a band across the spine, sized for their area
 at the placement density and at least eight rows tall. Bands less than eight
 rows apart are merged, because thin regions leave the global placer unstable.
-With the present partition there are eight bands:
+With the routed partition there are seven bands (placement log of record T5).
+The broadcast's last stage is band 2, its first stage shares band 4 with the
+north quad streams' last stage, and band 6 holds the rasterizer input
+registers.
 
-=====  ======================================================  ===================
-band   registers                                               y (um)
-=====  ======================================================  ===================
-0      south quad streams, last stage                          167.13 to 169.56
-1      south return paths, first stage; south quad streams,    172.53 to 174.96
-       last stage
-2      broadcast, last stage                                   228.69 to 233.55
-3      south quad streams, first stage; south return paths,    256.77 to 260.01
-       last stage
-4      broadcast, first stage; north quad streams, last        286.47 to 293.76
-       stage; north return paths, first stage
-5      north quad streams, last stage                          295.92 to 298.35
-6      north quad streams, first stage; north return paths,    317.79 to 321.03
-       last stage
-7      rasterizer input registers                              338.58 to 345.60
-=====  ======================================================  ===================
+=====  =========  ===================
+band   registers  y (um)
+=====  =========  ===================
+0      144        167.40 to 171.45
+1      16         173.88 to 176.04
+2      257        227.61 to 234.63
+3      160        256.23 to 260.55
+4      417        284.58 to 295.65
+5      160        317.25 to 321.57
+6      388        335.34 to 345.60
+=====  =========  ===================
 
 Only these registers are bound to regions. A region that covered the whole
 spine would keep every cell added later, such as repair buffers, out of the

@@ -22,6 +22,9 @@ P4   hpxl_part  GDS, sign-off       -7.3       -0.034     -2.6  0         0    7
 P5   hpxl_part  GDS, sign-off       +1.8       0          -3.4  0         0    7,437       ``p5_partition_second_pass.rst``
 T4   hpxl_top   clock tree; global  +1.2 (b)   0 (b)      met   1,128          not kept    ``t4_top_first_pass.rst``
                 route overflows
+P6   hpxl_part  GDS, SIGNOFF PASS   +1.8       0          +3.7  0         0    7,437       ``p6_partition_hold_eco.rst``
+T5   hpxl_top   detailed route,     -52.2 (c)  -0.066 (c)       0         346  not kept    ``t5_top_wider_spine.rst``
+                stopped
 ===  =========  ==================  =========  =========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -30,3 +33,6 @@ record T2 explains.
 
 (b) The flow's figures after repair on the built tree, with placement
 parasitics. The top has no routed database.
+
+(c) The flow's figures after repair at global route, with global-route
+parasitics. Detailed routing was stopped with 346 violations left.

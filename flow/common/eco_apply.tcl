@@ -1,5 +1,5 @@
-# hold swaps chosen on this database by eco_hold.tcl
-set swaps $::env(RESULTS_DIR)/6_eco_hold.tcl
+# threshold-voltage swaps chosen on this database by eco_swap.tcl
+set swaps $::env(RESULTS_DIR)/6_eco_swap.tcl
 if {![file exists $swaps]} {
   error "hpxl eco: no swap list $swaps"
 }

@@ -82,10 +82,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # final report
-# Hold is repaired once more on the routed database, by threshold-voltage
-# swaps alone, which eco_hold.tcl chooses in a session of its own ahead of the
-# final report. The margin is 8 ps, because on run P5's database sign-off found
-# hold 2.2 ps worse than the flow's own extraction (-3.4 against -1.2 ps).
+# The routed database goes through a timing ECO of threshold-voltage swaps
+# alone, which eco_swap.tcl chooses in a session of its own ahead of the final
+# report: setup below 0 ps and hold below 8 ps are repaired, and no swap may
+# leave the other check below its margin. The hold margin is 8 ps, because on
+# run P5's database sign-off found hold 2.2 ps worse than the flow's own
+# extraction (-3.4 against -1.2 ps).
 export PRE_FINAL_REPORT_TCL = $(HPXL_ROOT)/flow/common/eco_apply.tcl
+export HPXL_ECO_SETUP_TARGET = 0
 export HPXL_ECO_HOLD_MARGIN = 8
 export HPXL_ECO_SETUP_MARGIN = 5

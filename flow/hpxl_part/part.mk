@@ -33,7 +33,7 @@ HPXL_PART_GLOBAL_PLACE_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/scan_stitch.tcl
 HPXL_PART_PLACE_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/place_report.tcl
 HPXL_PART_CTS_INPUTS = $(HPXL_PART_FLOW) $(addprefix flow/hpxl_part/,cts_pre.tcl cts_post.tcl)
 HPXL_PART_ROUTE_INPUTS = $(HPXL_PART_FLOW)
-HPXL_PART_FINISH_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk flow/common/eco_hold.tcl flow/common/eco_apply.tcl
+HPXL_PART_FINISH_INPUTS = $(HPXL_PART_FLOW) flow/hpxl_part/config.mk flow/common/eco_swap.tcl flow/common/eco_apply.tcl
 HPXL_PART_VIEWS_INPUTS = flow/hpxl_part/config.mk flow/hpxl_part/views.tcl constraints/hpxl_part.func.sdc
 
 .PHONY: hpxl_part-synth hpxl_part-floorplan hpxl_part-global-place hpxl_part-place
@@ -81,13 +81,13 @@ hpxl_part-route: $(HPXL_PART_RESULTS)/5_route.odb
 $(HPXL_PART_RESULTS)/5_route.odb: $(HPXL_PART_RESULTS)/4_cts.odb $(HPXL_PART_STAMPS)/ROUTE.hash
 	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, netlist, SPEF and GDS, with the hold swaps chosen between
-# fill and the final report
+# final database, netlist, SPEF and GDS, with the timing ECO's swaps chosen
+# between fill and the final report
 hpxl_part-finish: $(HPXL_PART_RESULTS)/6_final.gds
 
 $(HPXL_PART_RESULTS)/6_final.gds: $(HPXL_PART_RESULTS)/5_route.odb $(HPXL_PART_STAMPS)/FINISH.hash
 	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap \
 	  do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report
 	$(HPXL_PART_ORFS) DONT_USE_CELLS="$(HPXL_PART_DONT_USE)" do-gds
 

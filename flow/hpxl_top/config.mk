@@ -91,10 +91,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
 
 # final report
-# Hold is repaired once more on the routed database by threshold-voltage swaps
-# alone, with the partition's margins, chosen by eco_hold.tcl ahead of the
-# final report.
+# The timing ECO of threshold-voltage swaps runs as in the partition, with its
+# targets and margins.
 export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_pre.tcl
+export HPXL_ECO_SETUP_TARGET = 0
 export HPXL_ECO_HOLD_MARGIN = 8
 export HPXL_ECO_SETUP_MARGIN = 5
 export POST_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_post.tcl

@@ -4,5 +4,5 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# hold swaps on the routed database
+# timing ECO swaps on the routed database
 source $::env(HPXL_ROOT)/flow/common/eco_apply.tcl

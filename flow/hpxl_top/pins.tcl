@@ -35,8 +35,12 @@ foreach bterm [$block getBTerms] {
 
 # north edge
 # clk is on the M5 track nearest the die centre, where the clock tree starts.
-# The other groups follow it westward and eastward, two tracks apart and four
-# between groups, each bus in index order.
+# The other groups follow it westward and eastward on every track, with four
+# free tracks between groups and each bus in index order, so that every north
+# pin lies over the spine. With the rasterizer and scan pins two tracks apart
+# and all west of clk, those over u_part0 turned into the spine through the
+# north channel, and detailed routing stalled at 346 violations in that corner
+# (run T5).
 set m5 [$tech findLayer M5]
 set m5_width [expr { double([$m5 getWidth]) / $dbu }]
 set tracks [[$block findTrackGrid $m5] getGridX]
@@ -46,8 +50,8 @@ for { set i 0 } { $i < [llength $tracks] } { incr i } {
     set clock_track $i
   }
 }
-set west_groups {rast_prim_* scan_*}
-set east_groups {rst_n rast_quad_* apb_*}
+set west_groups {rast_prim_*}
+set east_groups {rst_n rast_quad_* apb_* scan_*}
 set y [expr { [$die yMax] / double($dbu) - $pin_depth / 2 }]
 
 proc ports_matching { block pattern } {
@@ -68,9 +72,9 @@ foreach pattern $west_groups {
   foreach name [lreverse [ports_matching $block $pattern]] {
     place_pin -pin_name $name -layer M5 -location [list [expr { [lindex $tracks $track] / double($dbu) }] $y] \
       -pin_size [list $m5_width $pin_depth] -force_to_die_boundary
-    incr track -2
+    incr track -1
   }
-  incr track -2
+  incr track -4
 }
 
 set track [expr { $clock_track + 4 }]
@@ -78,9 +82,9 @@ foreach pattern $east_groups {
   foreach name [ports_matching $block $pattern] {
     place_pin -pin_name $name -layer M5 -location [list [expr { [lindex $tracks $track] / double($dbu) }] $y] \
       -pin_size [list $m5_width $pin_depth] -force_to_die_boundary
-    incr track 2
+    incr track 1
   }
-  incr track 2
+  incr track 4
 }
 
 # every port placed, and fixed for the pin placer of the placement stage

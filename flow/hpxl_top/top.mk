@@ -73,7 +73,7 @@ HPXL_TOP_KEY_cts := $(call hpxl_top_key,$(HPXL_TOP_KEY_place),clock tree, \
 HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing,$(HPXL_TOP_FLOW)/route_pre.tcl)
 HPXL_TOP_KEY_report := $(call hpxl_top_key,$(HPXL_TOP_KEY_route),final report, \
   $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl final_post.tcl) \
-  $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_hold.tcl eco_apply.tcl))
+  $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_swap.tcl eco_apply.tcl))
 HPXL_TOP_KEY_gds := $(call hpxl_top_key,$(HPXL_TOP_KEY_report),,$(HPXL_TOP_PART_GDS),$(HPXL_TOP_PART_GDS))
 
 # synthesis against a port view of the partition abstract
@@ -115,7 +115,7 @@ HPXL_TOP_CLOCK_FILES := $(addprefix $(HPXL_TOP_CLOCK_VIEWS)/hpxl_part_,slow.lib 
 $(eval $(call hpxl_top_stage,cts,place,do-4_1_cts do-4_cts,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED)))
 $(eval $(call hpxl_top_stage,route,cts, \
   do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED)))
-HPXL_TOP_ECO := RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold
+HPXL_TOP_ECO := RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
 $(eval $(call hpxl_top_stage,report,route, \
   do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED) $(HPXL_TOP_ECO)))
 

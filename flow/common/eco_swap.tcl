@@ -1,0 +1,214 @@
+# Timing ECO on the routed database by threshold-voltage swaps. A cell on a
+# failing setup path takes the same cell at the next faster voltage, and one on
+# a failing hold path the next slower one. ASAP7 draws the three voltages of a
+# cell with one footprint and the same pins, so no placement or wire changes
+# and the database stays routed. A swap is undone when it leaves the other
+# check under its margin at the cell.
+#
+# This session only chooses the swaps and writes them as commands, which the
+# final report applies before it writes the database. Extraction here reorders
+# the routed wires, and a database written after it lost five M2 shapes from
+# its GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+proc hpxl_eco_ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc hpxl_eco_report {when} {
+  foreach name $::env(CORNERS) {
+    set scene [sta::find_scene $name]
+    puts [format "hpxl eco: %s %s setup %.1f ps, hold %.1f ps" $when $name \
+      [hpxl_eco_ps [sta::worst_slack_scene $scene max]] [hpxl_eco_ps [sta::worst_slack_scene $scene min]]]
+  }
+  puts [format "hpxl eco: %s failing endpoints setup %d, hold %d" $when \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc hpxl_eco_variant {master steps} {
+  foreach {from to} $steps {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc hpxl_eco_slower {master} {
+  return [hpxl_eco_variant $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+}
+
+proc hpxl_eco_faster {master} {
+  return [hpxl_eco_variant $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+}
+
+proc hpxl_eco_pin_slack {pin {check max}} {
+  return [hpxl_eco_ps [sta::time_ui_sta [get_property $pin slack_$check]]]
+}
+
+# the instance behind a path's output pin, if the ECO may swap it
+proc hpxl_eco_candidate {pin rejected} {
+  if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+    return "NULL"
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [dict exists $rejected [$inst getName]]} {
+    return "NULL"
+  }
+  set net [hpxl_eco_output_net $inst]
+  if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return "NULL"
+  }
+  return $inst
+}
+
+proc hpxl_eco_worst {check limit} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay $check -slack_max $limit \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    lappend endpoints [list [get_full_name $pin] [$pin is_top_level_port]]
+  }
+  return $endpoints
+}
+
+proc hpxl_eco_path {endpoint check limit} {
+  lassign $endpoint name is_port
+  set target [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
+  return [find_timing_paths -path_delay $check -to $target -group_path_count 1 -slack_max $limit]
+}
+
+proc hpxl_eco_output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set hpxl_eco_spef $::env(OBJECTS_DIR)/eco_swap.spef
+write_spef $hpxl_eco_spef
+file delete $::env(DESIGN_NAME).totCap
+foreach name $::env(CORNERS) {
+  read_spef -corner $name $hpxl_eco_spef
+}
+set_propagated_clock [all_clocks]
+hpxl_eco_report before
+
+# Path and pin objects go stale when a cell is replaced, so each endpoint's
+# worst path is found again by name before its swaps.
+set hold_margin $::env(HPXL_ECO_HOLD_MARGIN)
+set setup_margin $::env(HPXL_ECO_SETUP_MARGIN)
+set hold_limit [sta::time_sta_ui [expr {$hold_margin * 1e-12}]]
+set setup_limit [sta::time_sta_ui [expr {$::env(HPXL_ECO_SETUP_TARGET) * 1e-12}]]
+set swapped {}
+set undone 0
+
+# setup, the slowest cells of each failing path first
+set rejected [dict create]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set endpoints [hpxl_eco_worst max $setup_limit]
+  set progress 0
+  foreach endpoint $endpoints {
+    set path [hpxl_eco_path $endpoint max $setup_limit]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set cells {}
+    set previous 0.0
+    foreach point [get_property $path points] {
+      set arrival [get_property $point arrival]
+      set pin [get_property $point pin]
+      set inst [hpxl_eco_candidate $pin $rejected]
+      if {$inst ne "NULL" && [hpxl_eco_faster [[$inst getMaster] getName]] ne ""} {
+        lappend cells [list $inst [get_full_name $pin] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    foreach cell [lsort -real -decreasing -index 2 $cells] {
+      lassign $cell inst pin_name
+      set old [[$inst getMaster] getName]
+      replace_cell [$inst getName] [hpxl_eco_faster $old]
+      if {[hpxl_eco_pin_slack [get_pins $pin_name] min] < $hold_margin} {
+        replace_cell [$inst getName] $old
+        dict set rejected [$inst getName] 1
+        incr undone
+        continue
+      }
+      lappend swapped [list [$inst getName] $old [[$inst getMaster] getName]]
+      incr progress
+      if {[llength [hpxl_eco_path $endpoint max $setup_limit]] == 0} {
+        break
+      }
+    }
+  }
+  puts "hpxl eco: setup pass $pass, [llength $endpoints] endpoints under the setup target, $progress swaps"
+  if {$progress == 0} {
+    break
+  }
+}
+
+# hold, the cell with the most setup slack on each path
+set rejected [dict create]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set endpoints [hpxl_eco_worst min $hold_limit]
+  set progress 0
+  foreach endpoint $endpoints {
+    set path [hpxl_eco_path $endpoint min $hold_limit]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set best "NULL"
+    set best_slack $setup_margin
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [hpxl_eco_candidate $pin $rejected]
+      if {$inst eq "NULL" || [hpxl_eco_slower [[$inst getMaster] getName]] eq ""} {
+        continue
+      }
+      set slack [hpxl_eco_pin_slack $pin]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+        set best_pin [get_full_name $pin]
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    set old [[$best getMaster] getName]
+    replace_cell [$best getName] [hpxl_eco_slower $old]
+    if {[hpxl_eco_pin_slack [get_pins $best_pin]] < $setup_margin} {
+      replace_cell [$best getName] $old
+      dict set rejected [$best getName] 1
+      incr undone
+      continue
+    }
+    lappend swapped [list [$best getName] $old [[$best getMaster] getName]]
+    incr progress
+  }
+  puts "hpxl eco: hold pass $pass, [llength $endpoints] endpoints under the hold margin, $progress swaps"
+  if {$progress == 0} {
+    break
+  }
+}
+
+set commands [open $::env(RESULTS_DIR)/6_eco_swap.tcl w]
+puts $commands "# threshold-voltage swaps written by flow/common/eco_swap.tcl"
+foreach swap $swapped {
+  puts "hpxl eco: [lindex $swap 0] [lindex $swap 1] -> [lindex $swap 2]"
+  puts $commands "replace_cell {[lindex $swap 0]} [lindex $swap 2]"
+}
+close $commands
+puts "hpxl eco: [llength $swapped] swaps, $undone undone for the other check"
+hpxl_eco_report after
