@@ -31,19 +31,51 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # as above, in the other direction
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
+# the APB chain's ports
+# The chain on apb_pclk is timed against apb_pclk, as in the functional mode,
+# since against clk its ports would be crossings. Its scan_out is the one that
+# an apb_pclk register drives through buffers, and its scan_in has the same
+# index.
+set apb_registers [lmap register [all_registers -clock apb_pclk -cells] { get_full_name $register }]
+set apb_scan_out {}
+set apb_scan_in {}
+foreach port [get_ports scan_out*] {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $apb_registers} {
+      lappend apb_scan_out $port
+      lappend apb_scan_in [get_ports [string map {scan_out scan_in} [get_full_name $port]]]
+      break
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+  }
+}
+set apb_scan_names [lmap port [concat $apb_scan_in $apb_scan_out] { get_full_name $port }]
+
 # ports, a tenth of the shift period outside
 set clk_outside [at_mean_arrival clk]
-set inputs [get_ports -filter "direction == input" {rast_* sh*_retire scan_in*}]
+set inputs {}
+foreach port [get_ports -filter "direction == input" {rast_* sh*_retire scan_in*}] {
+  if {[get_full_name $port] ni $apb_scan_names} { lappend inputs $port }
+}
 set_input_delay {*}$clk_outside -max 1000 $inputs
 set_input_delay {*}$clk_outside -min 0 $inputs
-set outputs [get_ports {rast_*_ready sh*_wave_* scan_out*}]
+set outputs {}
+foreach port [get_ports {rast_*_ready sh*_wave_* scan_out*}] {
+  if {[get_full_name $port] ni $apb_scan_names} { lappend outputs $port }
+}
 set_output_delay {*}$clk_outside -max 1000 $outputs
 set_output_delay {*}$clk_outside -min 0 $outputs
 set apb_outside [at_mean_arrival apb_pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] $apb_scan_in]
 set_input_delay {*}$apb_outside -max 1000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outputs [concat [get_ports {apb_prdata* apb_pready apb_pslverr}] $apb_scan_out]
 set_output_delay {*}$apb_outside -max 1000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 

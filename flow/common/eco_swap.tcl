@@ -12,6 +12,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(HPXL_ROOT)/flow/common/net_names.tcl
 
 proc hpxl_eco_ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -104,6 +105,14 @@ foreach name $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 hpxl_eco_report before
+set swapped {}
+
+# a level's own swaps, such as the top's tap balance, ahead of the paths
+if {[env_var_exists_and_non_empty HPXL_ECO_STEPS]} {
+  foreach step $::env(HPXL_ECO_STEPS) {
+    source $step
+  }
+}
 
 # Path and pin objects go stale when a cell is replaced, so each endpoint's
 # worst path is found again by name before its swaps.
@@ -111,7 +120,6 @@ set hold_margin $::env(HPXL_ECO_HOLD_MARGIN)
 set setup_margin $::env(HPXL_ECO_SETUP_MARGIN)
 set hold_limit [sta::time_sta_ui [expr {$hold_margin * 1e-12}]]
 set setup_limit [sta::time_sta_ui [expr {$::env(HPXL_ECO_SETUP_TARGET) * 1e-12}]]
-set swapped {}
 set undone 0
 
 # setup, the slowest cells of each failing path first
@@ -206,9 +214,22 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 set commands [open $::env(RESULTS_DIR)/6_eco_swap.tcl w]
 puts $commands "# threshold-voltage swaps written by flow/common/eco_swap.tcl"
 foreach swap $swapped {
-  puts "hpxl eco: [lindex $swap 0] [lindex $swap 1] -> [lindex $swap 2]"
-  puts $commands "replace_cell {[lindex $swap 0]} [lindex $swap 2]"
+  lassign $swap name old new
+  puts "hpxl eco: $name $old -> $new"
+  if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+    puts $commands "unset_dont_touch \[get_cells {$name}\]"
+    puts $commands "replace_cell {$name} $new"
+    puts $commands "set_dont_touch \[get_cells {$name}\]"
+  } else {
+    puts $commands "replace_cell {$name} $new"
+  }
 }
 close $commands
 puts "hpxl eco: [llength $swapped] swaps, $undone undone for the other check"
 hpxl_eco_report after
+foreach check {max min} limit [list $setup_limit $hold_limit] {
+  foreach path [find_timing_paths -path_delay $check -slack_max $limit -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    puts [format "hpxl eco: left %s %.1f ps %s to %s" $check [hpxl_eco_ps [sta::time_ui_sta [get_property $path slack]]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}

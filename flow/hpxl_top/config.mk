@@ -92,8 +92,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
 
 # final report
 # The timing ECO of threshold-voltage swaps runs as in the partition, with its
-# targets and margins.
+# targets and margins, after eco_taps.tcl has balanced the H-tree's taps on the
+# routed wires.
 export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_pre.tcl
+export HPXL_ECO_STEPS = $(HPXL_FLOW)/eco_taps.tcl
 export HPXL_ECO_SETUP_TARGET = 0
 export HPXL_ECO_HOLD_MARGIN = 8
 export HPXL_ECO_SETUP_MARGIN = 5

@@ -72,8 +72,8 @@ HPXL_TOP_KEY_cts := $(call hpxl_top_key,$(HPXL_TOP_KEY_place),clock tree, \
   $(HPXL_TOP_ROOT)/flow/common/checks.tcl,$(HPXL_TOP_PART_CLOCK_ROOT))
 HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing,$(HPXL_TOP_FLOW)/route_pre.tcl)
 HPXL_TOP_KEY_report := $(call hpxl_top_key,$(HPXL_TOP_KEY_route),final report, \
-  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl final_post.tcl) \
-  $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_swap.tcl eco_apply.tcl))
+  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl eco_taps.tcl final_post.tcl) \
+  $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_swap.tcl eco_apply.tcl net_names.tcl))
 HPXL_TOP_KEY_gds := $(call hpxl_top_key,$(HPXL_TOP_KEY_report),,$(HPXL_TOP_PART_GDS),$(HPXL_TOP_PART_GDS))
 
 # synthesis against a port view of the partition abstract
@@ -119,11 +119,12 @@ HPXL_TOP_ECO := RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAM
 $(eval $(call hpxl_top_stage,report,route, \
   do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED) $(HPXL_TOP_ECO)))
 
-# GDS, merged with the partition's own
+# GDS, merged with the partition's own, in which the register files are
+# abstracts without layout as in the partition's merge
 $(HPXL_TOP_STAMPS)/gds.$(HPXL_TOP_KEY_gds): | $(HPXL_TOP_STAMPS)/report.$(HPXL_TOP_KEY_report)
 	test -f "$(HPXL_TOP_PART_GDS)" || { echo "hpxl_top: no partition GDS $(HPXL_TOP_PART_GDS)"; exit 1; }
 	rm -f $(HPXL_TOP_STAMPS)/gds.*
-	$(HPXL_TOP_ORFS) DONT_USE_CELLS="$(HPXL_TOP_DONT_USE)" $(HPXL_TOP_CLOCKED) do-gds
+	$(HPXL_TOP_ORFS) DONT_USE_CELLS="$(HPXL_TOP_DONT_USE)" $(HPXL_TOP_CLOCKED) GDS_ALLOW_EMPTY='fake.*' do-gds
 	touch $@
 
 .PHONY: hpxl_top-synth hpxl_top-floorplan hpxl_top-pdn hpxl_top-global-place
