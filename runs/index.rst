@@ -25,6 +25,7 @@ T4   hpxl_top   clock tree; global  +1.2 (b)   0 (b)      met   1,128          n
 P6   hpxl_part  GDS, SIGNOFF PASS   +1.8       0          +3.7  0         0    7,437       ``p6_partition_hold_eco.rst``
 T5   hpxl_top   detailed route,     -52.2 (c)  -0.066 (c)       0         346  not kept    ``t5_top_wider_spine.rst``
                 stopped
+T6   hpxl_top   GDS, sign-off       -28.1 (d)  -0.028     met   0         0    2,739       ``t6_top_routed.rst``
 ===  =========  ==================  =========  =========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -36,3 +37,6 @@ parasitics. The top has no routed database.
 
 (c) The flow's figures after repair at global route, with global-route
 parasitics. Detailed routing was stopped with 346 violations left.
+
+(d) On one scan path in the functional mode, from ``scan_in[23]`` to
+``u_part2``. Every functional data path meets setup.
