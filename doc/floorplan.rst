@@ -181,7 +181,8 @@ put the one hold miss of record P5 2.2 ps below the flow's.
 The swaps are chosen in an OpenROAD session of their own and applied as
 commands by the final report, since a database written after extraction in the
 same session lost five M2 shapes from its GDS (record P6). The top uses the same
-stage with the same margins.
+stage with the same margins, after a balance of the H-tree's taps that the top
+level document describes.
 
 Partition budgets
 -----------------

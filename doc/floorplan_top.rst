@@ -144,6 +144,20 @@ of the partition's slow view at the slew of its clk pin. The tap spread is then
 reported at both corners in ``4_htree_taps.rpt``, and the stage fails if it is
 above 15 ps.
 
+The tap chain is chosen on estimated wires. On the routed database the
+partition branches, whose delay is mostly wire, and the top's chain, whose
+delay is mostly cell, move apart, so the final stage balances the taps once
+more (``flow/hpxl_top/eco_taps.tcl``): groups of the tree's buffers (the four
+leaves, the two row buffers, each buffer of the top's chain) take the next
+slower threshold voltage, one group at a time, while that narrows the widest
+spread at SS and FF. On record T6 the spread went from 16.5 ps to 5.5 ps with
+the row buffers and the leaves one step slower, and the final report's check
+fails above 15 ps as the clock tree stage's does.
+
+The H-tree names some of its nets after the buffers that they feed. Verilog
+keeps instances and nets in one namespace, so the final stage renames such
+nets with the suffix ``_net`` before extraction (``flow/common/net_names.tcl``).
+
 The global router takes clock nets on M4 to M7, so the H-tree's nets are not
 held to the corridor's M6 and M7. Held there, the roots of the APB clock gates'
 trees overflowed about 180 times over at their pins (record T4). Whether the
