@@ -78,6 +78,13 @@ and left only the functional scan path:
          fail setup/func/SS: -0.028146 ns (at least 0), scan_in[23] to u_part2/scan_in[7]
    PASS  constrained, exceptions, sdc
 
+A third whole run with the corrected shift SDC, on the same database, ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hpxl_top (not signed off): 25 passed; open: gatesim, ir, slack,
+                electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 The functional data paths meet setup and hold at every corner. What fails in
 timing is the scan ports' functional budget on the longest scan wire, from the
 north edge to the south-west partition. The drop, the slew and the gate-level
