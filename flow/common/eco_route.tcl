@@ -121,9 +121,63 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_eco_resize_drc.rpt] $arguments -verbose 1]
-detailed_route {*}$arguments
+set drc_report $::env(REPORTS_DIR)/5_eco_resize_drc.rpt
+set arguments [concat [list -output_drc $drc_report] $arguments -verbose 1]
+
+# Nets named by the markers of a detailed-route report. A line that is
+# neither a marker's type, sources nor box stops the stage.
+proc hpxl_marker_nets {report} {
+  set nets {}
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type:} $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
+      close $file
+      error "hpxl resize: unparsed line in $report: $line"
+    }
+  }
+  close $file
+  return [list $markers [lsort -unique $nets]]
+}
+
+# The re-route of trial T11 sat at one M3 spacing marker from its 19th pass
+# to its 47th (passes of up to 9 minutes), where the first full route had
+# reached none by its 20th. Each call therefore stops after 30 passes; while
+# markers remain, the wires of the signal nets that they name are removed and
+# the router starts again from its first pass on those nets, three times at
+# most. Markers left after that stop the stage.
+set passes 30
+file delete -force $drc_report
+detailed_route {*}$arguments -droute_end_iter $passes
+set tries 0
+while 1 {
+  if {![file exists $drc_report]} { error "hpxl resize: no detailed-route report $drc_report" }
+  lassign [hpxl_marker_nets $drc_report] markers marker_nets
+  puts "hpxl resize: $markers route markers after try $tries, on nets: $marker_nets"
+  if {$markers == 0} break
+  if {$tries == 3} { error "hpxl resize: $markers route markers left after $tries tries" }
+  set removed 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  if {$removed == 0} { error "hpxl resize: $markers route markers name no signal net to route again" }
+  incr tries
+  puts "hpxl resize: try $tries, wires of $removed nets removed"
+  file delete -force $drc_report
+  detailed_route {*}$arguments -droute_end_iter $passes
+}
 
 set rounds 0
 set most_rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
