@@ -91,9 +91,6 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# Clock nets route on M4 to M7 like the partition's. Held to M6 and M7, the
-# roots of the APB clock gates' trees overflowed 180 times over at their pins
-# in the north channel.
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
 
 # slew eco

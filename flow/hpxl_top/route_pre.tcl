@@ -6,6 +6,15 @@
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# clock layers
+# Clock nets that drive no register (the H-tree's trunk, spine and rows, and
+# the upper levels of the top's own trees) route on M6 and M7, where the
+# H-tree is planned. With clocks on M4 to M7 the router put 274 of the tree's
+# 414 um below M6 (T10). Held to M6 and M7 in T4, the roots of the APB
+# clock gates' trees overflowed, but T11's tree routed globally without
+# overflow with this range.
+set_routing_layers -clock M6-M7
+
 # fanout
 # Repair splits nets of more than 32 loads. A select net of 115 loads in the
 # ring passed the global-route estimate at 216 ps and routed at 338 ps at FF
