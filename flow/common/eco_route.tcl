@@ -156,10 +156,11 @@ proc hpxl_markers {report} {
 # The re-route of trial T11 sat at one M3 spacing marker from its 19th pass
 # to its 47th (passes of up to 9 minutes), and the first route of T12 at one
 # marker in the same place, a cluster of clock buffers under a supply strap's
-# vias. Each call therefore stops after 30 passes. While markers remain, the
+# vias. The route therefore stops after 30 passes. While markers remain, the
 # wires of the nets that they name, and of every signal net on a cell within
-# 1.5 um of them, are removed and routed again, three times at most. Markers
-# left after that stay in the database for sign-off's routing and DRC checks.
+# 1.5 um of them, are removed and routed again in up to 10 passes, three times
+# at most. Markers left after that stay in the database for sign-off's routing
+# and DRC checks.
 set passes 30
 file delete -force $drc_report
 detailed_route {*}$arguments -droute_end_iter $passes
@@ -205,7 +206,7 @@ while 1 {
   incr tries
   puts "hpxl resize: try $tries, wires of $removed nets removed"
   file delete -force $drc_report
-  detailed_route {*}$arguments -droute_end_iter $passes
+  detailed_route {*}$arguments -droute_end_iter 10
 }
 
 set rounds 0
