@@ -91,6 +91,11 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
+# The first detailed route gives the slew ECO its parasitics, and the ECO
+# routes every net again. It stops after 30 passes, because T12's sat at one
+# marker from its 22nd pass to past its 49th, with single passes of over half
+# an hour. The ECO stage routes again whenever markers remain.
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
 
 # slew eco

@@ -122,17 +122,18 @@ $(eval $(call hpxl_top_stage,route,cts, \
 # Slew ECO on the routed wires: eco_resize.tcl chooses driver sizes and net
 # splits on extracted parasitics, and eco_route.tcl applies them to the routed database,
 # which it writes as 5_route.odb. Both read 5_3_fillcell.odb, so the stage can
-# run again without routing again. With no driver to resize and no net to
-# split, the routing stage's 5_route.odb stands.
+# run again without routing again. With no driver to resize, no net to split
+# and no marker left by the first route, the routing stage's 5_route.odb stands.
 $(HPXL_TOP_STAMPS)/eco.$(HPXL_TOP_KEY_eco): | $(HPXL_TOP_STAMPS)/route.$(HPXL_TOP_KEY_route) $(HPXL_TOP_CLOCK_FILES)
 	rm -f $(HPXL_TOP_STAMPS)/eco.*
 	$(HPXL_TOP_ORFS) DONT_USE_CELLS="$(HPXL_TOP_DONT_USE)" $(HPXL_TOP_CLOCKED) \
 	  RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_resize.tcl RUN_LOG_NAME_STEM=5_4_eco_resize run
-	if grep -q -e '^replace_cell' -e '^split_net' $(HPXL_TOP_RESULTS)/5_eco_resize.tcl; then \
+	if grep -q -e '^replace_cell' -e '^split_net' $(HPXL_TOP_RESULTS)/5_eco_resize.tcl || \
+	  test -s $(HPXL_TOP_WORK)/reports/asap7/hpxl_top/base/5_route_drc.rpt; then \
 	  $(HPXL_TOP_ORFS) DONT_USE_CELLS="$(HPXL_TOP_DONT_USE)" $(HPXL_TOP_CLOCKED) \
 	    RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run; \
 	else \
-	  echo "hpxl_top: no driver to resize and no net to split, so the routed database stands"; \
+	  echo "hpxl_top: no driver to resize, no net to split and no marker, so the routed database stands"; \
 	fi
 	touch $@
 
