@@ -177,23 +177,31 @@ Layers
 """"""
 
 Estimates treat the tree's wires as M6 (``set_wire_rc -clock``). The global
-router takes clock nets on M4 to M7, so the tree is not held to the corridor's
-M6 and M7. Held there, the roots of the APB clock gates' trees overflowed about
-180 times over at their pins (record T4). The H-tree is planned on M6 and M7,
-but on T10 only a third of its wire lies there. The trunk and spine run
-vertically on M5 and M7, and the rows horizontally on M4, as the tap report
-gives it.
+router holds every clock net that drives no register to M6 and M7
+(``set_routing_layers -clock M6-M7`` in ``flow/hpxl_top/route_pre.tcl``). That
+takes the trunk, the spine, the rows and the top's chain, and the upper levels
+of the top's own trees. The leaf nets from the four leaf buffers to the
+partitions' ``clk`` pins end on the partitions' M4 and M5 pins and drive
+registers inside them, so they keep the signal range. Up to T11 clock nets
+took M4 to M7, because held to M6 and M7 in T4 the roots of the APB clock
+gates' trees overflowed about 180 times over. T10 then had only 139.6 of the
+tree's 414.0 um on M6 and M7, with the trunk and spine on M5 and the rows on
+M4. On T11's clock tree, the rule routed globally without overflow, and
+detailed routing put the tree on these layers (record P11 and T12, clock
+layers trial):
 
-=====  =========  ======================================
-layer  length um  nets
-=====  =========  ======================================
-M2     3.12       pin access
-M3     3.62       pin access, top chain
-M4     59.85      rows and leaves
-M5     207.81     trunk and spine
-M6     6.05       trunk
-M7     133.50     trunk and spine
-=====  =========  ======================================
+=====  =========  =========
+layer  T10 (um)   trial (um)
+=====  =========  =========
+M2     3.12       3.79
+M3     3.62       3.10
+M4     59.85      4.39
+M5     207.81     1.09
+M6     6.05       59.65
+M7     133.50     339.65
+=====  =========  =========
+
+What is left below M6 is pin access at the buffers and the leaf nets' ends.
 
 Tap report
 """"""""""

@@ -40,6 +40,11 @@ P10   hpxl_part  detailed route,     +15.5 (h)  0 (h)             0         0   
 T11   hpxl_top   detailed route,     +2.1 (h)   0 (h)       met   0         1    not kept    ``p9_t11_budgets.rst``
                  stopped in ECO
 P10s  hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p9_t11_budgets.rst``
+T11c  hpxl_top   detailed route      +0.2 (i)   0 (i)       met   0         0    not kept    ``p11_t12_make_signoff.rst``
+                 (clocks on M6, M7)
+P11   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p11_t12_make_signoff.rst``
+T12   hpxl_top   detailed route,     +0.4 (i)   0 (i)       met   0         1    not kept    ``p11_t12_make_signoff.rst``
+                 stopped
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -67,3 +72,6 @@ swaps.
 
 (h) The flow's figures after repair on the built tree, with placement
 parasitics. The run was stopped in its slew ECO, before the final report.
+
+(i) The flow's figures after repair at global route, with global-route
+parasitics. The run has no final report.

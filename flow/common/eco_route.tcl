@@ -124,12 +124,11 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set drc_report $::env(REPORTS_DIR)/5_eco_resize_drc.rpt
 set arguments [concat [list -output_drc $drc_report] $arguments -verbose 1]
 
-# Markers of a detailed-route report: their count, the nets that they name,
-# and their boxes in um. A line that is neither a marker's type, sources nor
-# box stops the stage.
+# markers left by the router
+# A line of its report that is neither a marker's type, sources nor box stops
+# the stage.
 proc hpxl_markers {report} {
   set nets {}
-  set boxes {}
   set markers 0
   set file [open $report]
   foreach line [split [read $file] \n] {
@@ -139,74 +138,29 @@ proc hpxl_markers {report} {
       foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend nets $name
       }
-    } elseif {[regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    } elseif {[string trim $line] ne ""} {
+    } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
       close $file
       error "hpxl resize: unparsed line in $report: $line"
     }
   }
   close $file
-  if {[llength $boxes] != $markers} {
-    error "hpxl resize: $markers markers but [llength $boxes] boxes in $report"
-  }
-  return [list $markers [lsort -unique $nets] $boxes]
+  return [list $markers [lsort -unique $nets]]
 }
 
 # The re-route of trial T11 sat at one M3 spacing marker from its 19th pass
-# to its 47th (passes of up to 9 minutes), and the first route of T12 at one
-# marker in the same place, a cluster of clock buffers under a supply strap's
-# vias. The route therefore stops after 30 passes. While markers remain, the
-# wires of the nets that they name, and of every signal net on a cell within
-# 1.5 um of them, are removed and routed again in up to 10 passes, three times
-# at most. Markers left after that stay in the database for sign-off's routing
-# and DRC checks.
-set passes 30
+# to its 47th, and the first route of T12 at one marker in the same place, a
+# cluster of clock buffers under a supply strap's vias, where single passes
+# grew to over half an hour. The route therefore stops after 30 passes, and
+# markers left then stay in the database for sign-off's routing and DRC
+# checks. A second call of the router, after removing the named net's wires,
+# was tried on T11's clean routed database: its first pass found 79 spacing
+# markers on M1 and M2, so there is no retry.
 file delete -force $drc_report
-detailed_route {*}$arguments -droute_end_iter $passes
-set micron [$block getDbUnitsPerMicron]
-set tries 0
-while 1 {
-  if {![file exists $drc_report]} { error "hpxl resize: no detailed-route report $drc_report" }
-  lassign [hpxl_markers $drc_report] markers marker_nets marker_boxes
-  puts "hpxl resize: $markers route markers after try $tries, on nets: $marker_nets"
-  if {$markers == 0} break
-  if {$tries == 3} {
-    puts "hpxl resize: warning: $markers route markers left after $tries tries"
-    break
-  }
-  set nets {}
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net ne "NULL"} { lappend nets $net }
-  }
-  foreach box $marker_boxes {
-    lassign [lmap value $box {expr {round($value * $micron)}}] x0 y0 x1 y1
-    set margin [expr {round(1.5 * $micron)}]
-    foreach inst [$block getInsts] {
-      set bounds [$inst getBBox]
-      if {[$bounds xMax] < $x0 - $margin || [$bounds xMin] > $x1 + $margin ||
-          [$bounds yMax] < $y0 - $margin || [$bounds yMin] > $y1 + $margin} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-      }
-    }
-  }
-  set removed 0
-  foreach net [lsort -unique $nets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-  if {$removed == 0} {
-    puts "hpxl resize: warning: $markers route markers name no routed signal net"
-    break
-  }
-  incr tries
-  puts "hpxl resize: try $tries, wires of $removed nets removed"
-  file delete -force $drc_report
-  detailed_route {*}$arguments -droute_end_iter 10
+detailed_route {*}$arguments -droute_end_iter 30
+if {![file exists $drc_report]} { error "hpxl resize: no detailed-route report $drc_report" }
+lassign [hpxl_markers $drc_report] markers marker_nets
+if {$markers > 0} {
+  puts "hpxl resize: warning: $markers route markers left, on nets: $marker_nets"
 }
 
 set rounds 0
