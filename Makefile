@@ -71,7 +71,8 @@ ci:
 
 # Every level from a clean checkout to GDS, then sign-off at both levels, the
 # project's own checks and the hand-off views. The partition's sign-off runs
-# beside the top's flow. Every step runs, and the target fails at the end if
+# beside the top's flow. Every step runs, each check with -k so that one
+# failing report leaves the others written, and the target fails at the end if
 # any of them failed.
 SIGNOFF_PART_CORES := 3
 SIGNOFF_TOP_CORES := 11
@@ -88,7 +89,7 @@ signoff:
 	  *) signoff run signoff/hpxl_top.toml --record -j $(SIGNOFF_TOP_CORES) || failed="$$failed hpxl_top" ;; \
 	esac; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -k $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

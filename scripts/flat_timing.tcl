@@ -183,19 +183,22 @@ if {$mode eq "func" && $corner eq "slow"} {
     [llength [dict get $listed fanout]] fanout violations listed, $inside partition drivers over the top's fanout limit left out"
 
   # Partition inputs are held to the transition that the partition is timed
-  # with, which its timing view gives as each input's max_transition (a fault
-  # case may hold every input to one HPXL_PART_INPUT_TRANSITION instead).
-  # OpenSTA takes no slew limit on a hierarchical pin, so each pin's slew is
-  # read at the first cell inputs behind it and held to it here.
-  source [file join [file dirname [info script]] .. flow common view_limits.tcl]
-  set limits [hpxl_view_transitions [input HPXL_PART_VIEW]]
-  set uniform ""
-  if {[info exists ::env(HPXL_PART_INPUT_TRANSITION)] && $::env(HPXL_PART_INPUT_TRANSITION) ne ""} {
-    if {![string is double -strict $::env(HPXL_PART_INPUT_TRANSITION)] || $::env(HPXL_PART_INPUT_TRANSITION) <= 0} {
-      error "flat_timing: HPXL_PART_INPUT_TRANSITION is no positive time in ps"
+  # with. OpenSTA takes no slew limit on a hierarchical pin, so each input's
+  # edge is read at the first cell inputs behind it, and held to the slew that
+  # the partition's own timing gives those same cell inputs
+  # (part_input_slews.tcl, with the partition's driving cell at each input):
+  # the partition's wire lies between the pin and those inputs in both, and
+  # the pin's max_transition in the partition's view is the edge before it.
+  set limits [dict create]
+  set table [open [input HPXL_PART_INPUT_SLEWS]]
+  foreach line [split [string trim [read $table]] \n] {
+    if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+)$} $line -> name at_loads at_pin]} {
+      error "flat_timing: partition input slew line not read: '$line'"
     }
-    set uniform $::env(HPXL_PART_INPUT_TRANSITION)
+    dict set limits $name $at_loads
   }
+  close $table
+  if {![dict size $limits]} { error "flat_timing: no partition input slews in $::env(HPXL_PART_INPUT_SLEWS)" }
   set steps {40 60 80 100 150 200 300}
   set over [lmap step $steps {expr 0}]
   set unloaded 0
@@ -207,13 +210,10 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
     set slew [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
     set over [lmap step $steps number $over {expr {$number + ($slew > $step)}}]
-    set transition $uniform
-    if {$transition eq ""} {
-      if {![dict exists $limits [get_property $pin name]]} {
-        error "flat_timing: the partition's view gives [get_property $pin name] no max_transition"
-      }
-      set transition [dict get $limits [get_property $pin name]]
+    if {![dict exists $limits [get_property $pin name]]} {
+      error "flat_timing: the partition's own timing gives [get_property $pin name] no slew at its cell inputs"
     }
+    set transition [dict get $limits [get_property $pin name]]
     if {$slew > $transition} {
       lappend violations [list input [get_full_name $pin] $slew $transition {*}[net_driver [lindex $loads 0]]]
     }

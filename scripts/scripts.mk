@@ -52,10 +52,6 @@ target-faults: flat-timing-fault clock-report-fault cell-share-fault budgets-fau
 # flat timing of both levels, one mode and corner per session
 flat-timing: $(HPXL_FLAT_TARGETS)
 
-# One transition in ps for every partition input, in place of each input's
-# max_transition from the partition's view; only the fault case sets it.
-HPXL_PART_INPUT_TRANSITION ?=
-
 # clock gates
 # The kit's clock gates pass the rising clock edge only in a timing group
 # that OpenSTA turns off once SE is held, so in the shift mode every gated
@@ -68,10 +64,22 @@ $(HPXL_SCRIPTS_OUT)/flat_libs/%.lib: $(HPXL_LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
 
-# corner, mode and, where it differs, the partitions' input transition
-hpxl_flat_timing = HPXL_LIBS="$(call hpxl_flat_libs,$(1))" HPXL_MODE=$(2) \
-  HPXL_PART_INPUT_TRANSITION=$(or $(3),$(HPXL_PART_INPUT_TRANSITION)) HPXL_PART_VIEW=$(HPXL_PART_VIEW_slow) \
+# corner and mode, with the partition's own slews at its input cells
+HPXL_PART_INPUT_SLEWS = $(HPXL_SCRIPTS_OUT)/part_input_slews_slow.txt
+hpxl_flat_timing = HPXL_LIBS="$(call hpxl_flat_libs,$(1))" HPXL_MODE=$(2) HPXL_PART_INPUT_SLEWS=$(HPXL_PART_INPUT_SLEWS) \
   sta -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/flat_timing.tcl
+
+# the slew that the partition's own timing gives the cell inputs behind each
+# of its data inputs at SS, to which flat timing holds the same cell inputs
+.PHONY: part-input-slews
+part-input-slews:
+	mkdir -p $(HPXL_SCRIPTS_OUT)
+	rm -f $(HPXL_PART_INPUT_SLEWS)
+	HPXL_LIBS="$(HPXL_LIBS_slow)" HPXL_PART_NETLIST=$(HPXL_FINAL_NETLIST_hpxl_part) \
+	  HPXL_PART_SPEF=$(HPXL_FINAL_SPEF_hpxl_part_slow) HPXL_PART_SDC=constraints/hpxl_part.func.sdc \
+	  HPXL_PART_INPUT_SLEWS=$(HPXL_PART_INPUT_SLEWS) \
+	  sta -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/part_input_slews.tcl \
+	  2>&1 | tee $(HPXL_SCRIPTS_OUT)/part_input_slews_slow.log; exit $${PIPESTATUS[0]}
 
 # the top's shift SDC with its references resolved on the top alone
 hpxl_shift_sdc = $(HPXL_SCRIPTS_OUT)/hpxl_top_shift_$(1).sdc
@@ -83,7 +91,7 @@ hpxl_write_shift_sdc = rm -f $(call hpxl_shift_sdc,$(1)); \
   openroad -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/mode_sdc.tcl \
   2>&1 | grep -v STA-1212 > $(HPXL_SCRIPTS_OUT)/mode_sdc_shift_$(1).log; exit $${PIPESTATUS[0]}
 
-$(addprefix flat-timing-func-,$(HPXL_CORNERS)): flat-timing-func-%: $(HPXL_FLAT_GATE_VIEWS)
+$(addprefix flat-timing-func-,$(HPXL_CORNERS)): flat-timing-func-%: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	$(call hpxl_flat_data,$*,$(HPXL_FINAL_NETLIST_hpxl_part)) $(call hpxl_flat_timing,$*,func) \
 	  2>&1 | tee $(HPXL_SCRIPTS_OUT)/flat_timing_func_$*.log; exit $${PIPESTATUS[0]}
 
@@ -136,8 +144,10 @@ $(HPXL_SHARE_TARGETS): cell-share-%:
 
 # Each script once more on a faulty copy of the final data, where it must
 # fail for the fault's reason. The electrical check runs on the top's BUFx24
-# drivers cut to BUFx2, with the partitions' inputs held to 5 ps.
-flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS)
+# drivers cut to BUFx2, which must take partition inputs over the partition's
+# own slews at their cell inputs, and part_input_slews.tcl on a partition SPEF
+# with nets left out.
+flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	tclsh tests/cases/spef_missing_nets.tcl $(HPXL_FINAL_SPEF_hpxl_part_slow) $(HPXL_SCRIPTS_OUT)/fault_missing_nets.spef
 	if $(call hpxl_flat_data,slow,$(HPXL_FINAL_NETLIST_hpxl_part)) \
 	  HPXL_PART_SPEF=$(HPXL_SCRIPTS_OUT)/fault_missing_nets.spef $(call hpxl_flat_timing,slow,func) \
@@ -146,12 +156,19 @@ flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS)
 	grep "flat_timing slow: FAIL (parasitics incomplete)" $(HPXL_SCRIPTS_OUT)/fault_flat_timing.log
 	sed -f tests/cases/weak_broadcast_drivers.sed $(HPXL_FINAL_NETLIST_hpxl_top) > $(HPXL_SCRIPTS_OUT)/fault_weak_drivers.v
 	if $(call hpxl_flat_data,slow,$(HPXL_FINAL_NETLIST_hpxl_part)) \
-	  HPXL_TOP_NETLIST=$(HPXL_SCRIPTS_OUT)/fault_weak_drivers.v $(call hpxl_flat_timing,slow,func,5) \
+	  HPXL_TOP_NETLIST=$(HPXL_SCRIPTS_OUT)/fault_weak_drivers.v $(call hpxl_flat_timing,slow,func) \
 	  > $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log 2>&1; then \
 	  echo "flat_timing passed the top's BUFx24 drivers cut to BUFx2"; exit 1; fi
 	grep "flat_timing func slow: FAIL (.*electrical)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
 	grep -m1 -E "^  slew .*\(BUFx2_ASAP7_75t_[LR]\)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
-	grep -m1 -E "^  input +[^ ]+ +[0-5]?[0-9]\.[0-9] +5\.0 " $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
+	grep -m1 -E "^  input .*\(BUFx2_ASAP7_75t_[LR]\)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
+	if HPXL_LIBS="$(HPXL_LIBS_slow)" HPXL_PART_NETLIST=$(HPXL_FINAL_NETLIST_hpxl_part) \
+	  HPXL_PART_SPEF=$(HPXL_SCRIPTS_OUT)/fault_missing_nets.spef HPXL_PART_SDC=constraints/hpxl_part.func.sdc \
+	  HPXL_PART_INPUT_SLEWS=$(HPXL_SCRIPTS_OUT)/fault_part_input_slews.txt \
+	  sta -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/part_input_slews.tcl \
+	  > $(HPXL_SCRIPTS_OUT)/fault_part_input_slews.log 2>&1; then \
+	  echo "part_input_slews passed a partition SPEF with nets left out"; exit 1; fi
+	grep "part_input_slews: FAIL (parasitics incomplete" $(HPXL_SCRIPTS_OUT)/fault_part_input_slews.log
 	$(call hpxl_write_shift_sdc,fast)
 	sed -f tests/cases/shift_scan_en_free.sed $(call hpxl_shift_sdc,fast) > $(HPXL_SCRIPTS_OUT)/fault_scan_en_free.sdc
 	if $(call hpxl_flat_data,fast,$(HPXL_FINAL_NETLIST_hpxl_part)) \

@@ -108,10 +108,11 @@ export HPXL_ECO_SLEW_LIMIT = 320
 # final report
 # The timing ECO of threshold-voltage swaps runs as in the partition, with its
 # targets and margins, after eco_taps.tcl has balanced the H-tree's taps on the
-# routed wires and eco_hold_flops.tcl has slowed the flops that launch hold
-# paths without a gate.
+# routed wires, eco_hold_flops.tcl has slowed the flops that launch hold
+# paths without a gate, and eco_slew.tcl has given the driver of each net still
+# over a slew limit a faster threshold voltage.
 export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_pre.tcl
-export HPXL_ECO_STEPS = $(HPXL_FLOW)/eco_taps.tcl $(HPXL_FLOW)/eco_hold_flops.tcl
+export HPXL_ECO_STEPS = $(HPXL_FLOW)/eco_taps.tcl $(HPXL_FLOW)/eco_hold_flops.tcl $(HPXL_FLOW)/eco_slew.tcl
 export HPXL_ECO_SETUP_TARGET = 0
 export HPXL_ECO_HOLD_MARGIN = 8
 export HPXL_ECO_SETUP_MARGIN = 5

@@ -75,7 +75,7 @@ HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing,$(HPXL_TOP
 HPXL_TOP_KEY_eco := $(call hpxl_top_key,$(HPXL_TOP_KEY_route),slew eco, \
   $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_resize.tcl eco_parasitics.tcl view_limits.tcl eco_route.tcl net_names.tcl))
 HPXL_TOP_KEY_report := $(call hpxl_top_key,$(HPXL_TOP_KEY_eco),final report, \
-  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl eco_taps.tcl eco_hold_flops.tcl final_post.tcl) \
+  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl eco_taps.tcl eco_hold_flops.tcl eco_slew.tcl final_post.tcl) \
   $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_swap.tcl eco_parasitics.tcl eco_apply.tcl net_names.tcl))
 HPXL_TOP_KEY_gds := $(call hpxl_top_key,$(HPXL_TOP_KEY_report),,$(HPXL_TOP_PART_GDS),$(HPXL_TOP_PART_GDS))
 
