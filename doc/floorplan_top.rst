@@ -410,3 +410,17 @@ are all at the slowest voltage, such as a scan chain link from one flop's QN
 straight to the next flop's SI, gets its launching flop slowed instead
 (``flow/hpxl_top/eco_hold_flops.tcl``), where the flop's output keeps the
 setup margin.
+
+The slew ECO leaves a net whose driver is a flop as it is, since the scan
+flops have no stronger size that the flow may use, and its own route lays the
+resized nets anew. In T16 two spine pins fed by ``bc_data_stage`` flops
+(SDFHx1, two loads) ended at 330.0 and 321.9 ps against 320 ps, reported by the
+timing ECO after its swaps. The timing ECO now has a slew step
+(``flow/hpxl_top/eco_slew.tcl``) after the flops' hold swaps: the driver of
+each net with a pin over its limit on the final wires, a flop included, takes
+the next faster threshold voltage of the same cell, which keeps the footprint
+and the routed wires. A partition pin's limit is the ``max_transition`` of the
+partition's slow view. The swap stays only where it lowers the net's worst
+slew and leaves hold at the driver's output at the 8 ps margin; a net left over
+is listed in the ECO's log. The swaps that follow keep a net's slew under 90%
+of its limit or no worse than before.

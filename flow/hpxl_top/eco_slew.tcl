@@ -74,10 +74,13 @@ foreach item $slew_nets {
     set best $old
     set best_ratio $ratio
     set current $old
+    set stop "no faster voltage"
     while {[set next [hpxl_eco_faster $current]] ne ""} {
       replace_cell $name $next
       set current $next
-      if {[hpxl_slew_driver_hold $net] < $slew_hold_margin} {
+      set hold [hpxl_slew_driver_hold $net]
+      if {$hold < $slew_hold_margin} {
+        set stop [format "%s leaves hold at its output at %.1f ps" $next $hold]
         break
       }
       set now [hpxl_slew_net_ratio $net]
@@ -99,8 +102,7 @@ foreach item $slew_nets {
         [get_full_name $net] $old $best [expr {$ratio * 100}] [expr {$best_ratio * 100}]]
     }
     if {$best_ratio > 1.0} {
-      set reason [format "its driver %s stays at %.0f%% of its limit (faster voltage lacking or under the hold margin)" \
-        $best [expr {$best_ratio * 100}]]
+      set reason [format "its driver %s stays at %.0f%% of its limit (%s)" $best [expr {$best_ratio * 100}] $stop]
     }
   }
   if {$reason ne ""} {
