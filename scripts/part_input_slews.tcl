@@ -56,7 +56,12 @@ set worst_step 0.0
 foreach port [get_ports -filter "direction == input" *] {
   set name [get_full_name $port]
   if {$name eq "clk"} continue
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  # a netlist port is a net of the same name
+  set net [get_nets -quiet $name]
+  if {![llength $net] || [lsearch -exact [lmap other [get_ports -quiet -of_objects $net] {get_full_name $other}] $name] < 0} {
+    fail "no net of input $name"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {![llength $loads]} {
     incr unloaded
     continue
