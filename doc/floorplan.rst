@@ -246,6 +246,24 @@ the south copies with edges of up to 438 ps (``bc_data[219]``, one BUFx6f
 driving all four copies over 70 fF of wire), which no check of either level
 saw, since the views then carried no limit on their inputs.
 
+Flat timing holds every partition input to that edge. OpenSTA takes no slew
+on a hierarchical pin, so the edge is read at the first cell inputs behind
+the pin, past the partition's own wire. Held to the pin's ``max_transition``,
+those cell inputs would fail even behind a perfect driver: on P16 the
+partition's own timing, with the BUFx4 at each input, puts the cell inputs
+behind ``bc_data[133]`` at 103.1 ps behind a pin edge of 71.7 ps, and the cell
+inputs of 49 of its 339 data inputs more than 5 ps above the pin's edge
+(``scripts/part_input_slews.tcl``, on P16's routed netlist and SPEF). Flat
+timing therefore holds each input's cell inputs to the slew that the
+partition's own timing gives those same cell inputs; the wire between pin and
+cell inputs is the same in both, so an input within it sees at most the edge
+that the partition was timed with. By the earlier comparison T16 over P15 had
+75 inputs up to 5.8 ps over, the worst ``bc_data[133]`` at 77.5 ps, which the
+present one puts 25.6 ps under its 103.1 ps on P16, a partition whose timing
+ECO ends on P15's figures; the other 74 inputs were not
+listed in that run's record, so they have not been set against the new
+figures.
+
 Top floorplan
 -------------
 

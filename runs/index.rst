@@ -47,6 +47,9 @@ T12   hpxl_top   detailed route,     +0.4 (i)   0 (i)       met   0         1   
                  stopped
 P15   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p15_t16_make_signoff.rst``
 T16   hpxl_top   GDS, sign-off FAIL  +30.9      0           +1.3  0         0    3,143       ``p15_t16_make_signoff.rst``
+P16   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p16_partition_rebuild.rst``
+T17   hpxl_top   global route,       +0.4 (i)   0 (i)       met   0              not kept    ``p16_partition_rebuild.rst``
+                 stopped
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
