@@ -50,6 +50,9 @@ T16   hpxl_top   GDS, sign-off FAIL  +30.9      0           +1.3  0         0   
 P16   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p16_partition_rebuild.rst``
 T17   hpxl_top   global route,       +0.4 (i)   0 (i)       met   0              not kept    ``p16_partition_rebuild.rst``
                  stopped
+P17   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p17_t18_make_signoff.rst``
+T18   hpxl_top   GDS, sign-off FAIL  +30.9      0           +1.3  0         0    3,143       ``p17_t18_make_signoff.rst``
+                 (j)
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -80,3 +83,7 @@ parasitics. The run was stopped in its slew ECO, before the final report.
 
 (i) The flow's figures after repair at global route, with global-route
 parasitics. The run has no final report.
+
+(j) Every sign-off group passed. The verdict failed on a pending row for a
+miss that T18 no longer has. ``signoff run --release`` at commit 2606fe2, which
+removes that row, gave SIGNOFF PASS on the same database.
