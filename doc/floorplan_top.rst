@@ -120,46 +120,49 @@ clock pins of the four partitions (``u_part0/clk`` to ``u_part3/clk``) and the
 root of the top's own tree. It is built by ``flow/hpxl_top/htree.tcl`` before
 clock tree synthesis, and every position comes from the die, the rows and the
 partition clock pins, found by query. The table gives the stages in order from
-the pin, with the cells of record T10.
+the pin, with the cells of record T18.
 
 ===============  ================================  ==================================================  ===================
-stage            instances                         drives                                              cell (T10)
+stage            instances                         drives                                              cell (T18)
 ===============  ================================  ==================================================  ===================
 root             ``htree_root``                    ``htree_trunk_segment_1``                           BUFx24_ASAP7_75t_SL
 trunk repeaters  ``htree_trunk_1``, ``_2``         ``htree_trunk_segment_2``, ``htree_trunk``          BUFx24_ASAP7_75t_SL
 centre           ``htree_centre``                  ``htree_spine``                                     BUFx24_ASAP7_75t_SL
-rows             ``htree_north``, ``htree_south``  ``htree_north_row``, ``htree_south_row``            BUFx4_ASAP7_75t_SL
-leaves           ``htree_u_part0`` to ``_3``       ``htree_u_part0_clk`` to ``_3_clk``                 BUFx8_ASAP7_75t_L
+north row        ``htree_north``                   ``htree_north_row``                                 BUFx4_ASAP7_75t_L
+south row        ``htree_south``                   ``htree_south_row``                                 BUFx4_ASAP7_75t_R
+north leaves     ``htree_u_part0``, ``_1``         ``htree_u_part0_clk``, ``_1_clk``                   BUFx8_ASAP7_75t_L
+south leaves     ``htree_u_part2``, ``_3``         ``htree_u_part2_clk``, ``_3_clk``                   BUFx8_ASAP7_75t_SL
 top chain        ``htree_top_1`` to ``_4``         ``htree_top_chain_1`` to ``_3``, ``htree_top_tap``  BUFx4_ASAP7_75t_SL
 ===============  ================================  ==================================================  ===================
 
 The root stands below the ``clk`` pin in the top row of the core, and the trunk
 runs down the die's centre line to the die centre in equal segments of at most
-60 um (``HTREE_SEGMENT``), 57.2 to 57.5 um on T10. The centre buffer drives the
-spine net to the two row buffers, 85.3 um north and south of it, and each row
-buffer drives the two leaves of its row. A leaf stands at the end of the
-row's segment in the spine, beside the clock pin that it drives. The top's
+60 um (``HTREE_SEGMENT``), 57.2 to 57.5 um on T18. The centre buffer drives the
+spine net to the two row buffers, 85.1 um north and 85.3 um south of it, and
+each row buffer drives the two leaves of its row. A leaf stands at the end of
+the row's segment in the spine, beside the clock pin that it drives. The top's
 chain hangs below the centre buffer in place of the spine wire and buffers of
 the partition branches, and its last net, ``htree_top_tap``, ends at the top's
 tap. Every cell and net of the tree is fixed and marked dont_touch.
 
 Each stage is sized, leaves first, to the smallest SLVT buffer whose loads see
 at most 30 ps of slew at SS (``HTREE_SLEW``) on placement estimates, which keeps
-the H-tree's delay low for the shared insertion budget. On T10 the leaves and
+the H-tree's delay low for the shared insertion budget. On T18 the leaves and
 the row buffers met it (25.1 to 26.8 ps). The trunk stages and the centre took
 the largest size in ``HTREE_BUFFERS`` and stayed above it, at 37.5 to 38.4 ps on
 the trunk and 63.6 ps on the spine. The length of the top's chain (one to five
 buffers) and then the size of each of its buffers are chosen for the least
-spread of the five tap arrivals at SS and FF. On T10 four BUFx4 buffers gave
+spread of the five tap arrivals at SS and FF. On T18 four BUFx4 buffers gave
 3.4 ps. ``clock_tree_synthesis -clk_nets`` then builds only below the top's
 tap, the APB clock and the clock gates' outputs.
 
 After the tree is built, delay buffers go one at a time between the top's tap
 and the root of its own tree until the mean insertion of the top's registers
 below the tap is nearest to the partition's, read from the clock tree path arcs
-of the partition's slow view at the slew of its clk pin. On T10 one buffer
-(``htree_pad_0``) brought the top's insertion to 240.3 ps against the
-partition's 237.6 ps at SS, and its input became the top's tap.
+of the partition's slow view at the slew of its clk pin. On T18 no buffer was
+needed, with the top's insertion at 221.3 ps against the partition's 222.1 ps
+at SS, so the top's tap is the input of ``htree_top_root``, the root buffer of
+the top's tree.
 
 Tap balance on the routed wires
 """""""""""""""""""""""""""""""
@@ -168,10 +171,12 @@ The tap chain is chosen on estimated wires. On the routed database the
 partition branches, whose delay is mostly wire, and the top's chain, whose
 delay is mostly cell, move apart, so the final stage balances the taps once
 more (``flow/hpxl_top/eco_taps.tcl``). Groups of the tree's buffers (the four
-leaves, the two row buffers, each buffer of the top's chain) take the next
-slower threshold voltage, one group at a time, while that narrows the widest
-spread at SS and FF. On T10 the spread went from 6.8 ps to 3.7 ps with the four
-leaves moved from SLVT to LVT.
+leaves, the two leaves of one row, the two row buffers, one row buffer, each
+buffer of the top's chain) take the next slower threshold voltage, one group
+at a time, while that narrows the widest spread at SS and FF. On T18 the spread
+went from 20.4 ps to 3.8 ps. Both row buffers moved from SLVT to LVT and the
+south one on to RVT, and the leaves of ``u_part0`` and ``u_part1`` moved from
+SLVT to LVT.
 
 Layers
 """"""
@@ -188,18 +193,18 @@ gates' trees overflowed about 180 times over. T10 then had only 139.6 of the
 tree's 414.0 um on M6 and M7, with the trunk and spine on M5 and the rows on
 M4. On T11's clock tree, the rule routed globally without overflow, and
 detailed routing put the tree on these layers (record P11 and T12, clock
-layers trial):
+layers trial), as it did on T18:
 
-=====  =========  =========
-layer  T10 (um)   trial (um)
-=====  =========  =========
-M2     3.12       3.79
-M3     3.62       3.10
-M4     59.85      4.39
-M5     207.81     1.09
-M6     6.05       59.65
-M7     133.50     339.65
-=====  =========  =========
+=====  =========  ==========  =========
+layer  T10 (um)   trial (um)  T18 (um)
+=====  =========  ==========  =========
+M2     3.12       3.79        3.51
+M3     3.62       3.10        2.70
+M4     59.85      4.39        5.89
+M5     207.81     1.09        2.39
+M6     6.05       59.65       78.02
+M7     133.50     339.65      339.66
+=====  =========  ==========  =========
 
 What is left below M6 is pin access at the buffers and the leaf nets' ends.
 
@@ -224,17 +229,17 @@ cannot be read. It is run in three places:
   leaf of ``u_part0`` is a hold buffer (HB1xp67), where it must fail on the
   spread.
 
-The figures of T10 come from the second of these.
+The figures of T18 come from the second of these.
 
 =========  ================  ========  ========  ========  ========
 tap        pin               SS early  SS late   FF early  FF late
 =========  ================  ========  ========  ========  ========
-u_part0    u_part0/clk       204.7     231.3     141.5     159.7
-u_part1    u_part1/clk       204.9     231.5     141.8     160.0
-u_part2    u_part2/clk       206.3     233.2     144.1     162.7
-u_part3    u_part3/clk       206.3     233.2     144.2     162.7
-top        htree_pad_0/A     205.4     232.1     140.9     158.9
-spread                       1.7       1.9       3.3       3.7
+u_part0    u_part0/clk       207.0     233.8     139.8     157.7
+u_part1    u_part1/clk       207.0     233.8     139.9     157.8
+u_part2    u_part2/clk       205.5     232.5     137.5     155.2
+u_part3    u_part3/clk       205.6     232.5     137.6     155.3
+top        htree_top_root/A  206.5     233.7     140.9     159.0
+spread                       1.4       1.4       3.4       3.8
 =========  ================  ========  ========  ========  ========
 
 All arrivals are in ps. The clock tree stage's own tap check, after the delay
@@ -423,4 +428,7 @@ and the routed wires. A partition pin's limit is the ``max_transition`` of the
 partition's slow view. The swap stays only where it lowers the net's worst
 slew and leaves hold at the driver's output at the 8 ps margin; a net left over
 is listed in the ECO's log. The swaps that follow keep a net's slew under 90%
-of its limit or no worse than before.
+of its limit or no worse than before. On T18 the step took the drivers of the
+spine nets ``_0929_`` and ``_0936_`` (SDFHx1) from LVT to SLVT, which brought
+them from 103% and 101% to 91% and 88% of their limits, and left no pin over
+its limit.
