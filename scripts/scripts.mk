@@ -143,10 +143,10 @@ $(HPXL_SHARE_TARGETS): cell-share-%:
 	  2>&1 | tee $(HPXL_SCRIPTS_OUT)/cell_share_$*.log; exit $${PIPESTATUS[0]}
 
 # Each script once more on a faulty copy of the final data, where it must
-# fail for the fault's reason. The electrical check runs on the top's BUFx24
-# drivers cut to BUFx2, which must take partition inputs over the partition's
-# own slews at their cell inputs, and part_input_slews.tcl on a partition SPEF
-# with nets left out.
+# fail for the fault's reason. The electrical check runs on the top's buffers
+# from BUFx6f up cut to BUFx2, which must take pins over the kit's slew limit
+# and partition inputs over the partition's own slews at their cell inputs,
+# and part_input_slews.tcl on a partition SPEF with nets left out.
 flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	tclsh tests/cases/spef_missing_nets.tcl $(HPXL_FINAL_SPEF_hpxl_part_slow) $(HPXL_SCRIPTS_OUT)/fault_missing_nets.spef
 	if $(call hpxl_flat_data,slow,$(HPXL_FINAL_NETLIST_hpxl_part)) \
@@ -158,7 +158,7 @@ flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	if $(call hpxl_flat_data,slow,$(HPXL_FINAL_NETLIST_hpxl_part)) \
 	  HPXL_TOP_NETLIST=$(HPXL_SCRIPTS_OUT)/fault_weak_drivers.v $(call hpxl_flat_timing,slow,func) \
 	  > $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log 2>&1; then \
-	  echo "flat_timing passed the top's BUFx24 drivers cut to BUFx2"; exit 1; fi
+	  echo "flat_timing passed the top's buffers from BUFx6f up cut to BUFx2"; exit 1; fi
 	grep "flat_timing func slow: FAIL (.*electrical)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
 	grep -m1 -E "^  slew .*\(BUFx2_ASAP7_75t_[LR]\)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
 	grep -m1 -E "^  input .*\(BUFx2_ASAP7_75t_[LR]\)" $(HPXL_SCRIPTS_OUT)/fault_flat_electrical.log
