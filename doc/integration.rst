@@ -7,13 +7,13 @@ rasterizer at the north edge and sends waves to four shader arrays over links
 on its west and east edges. Its function, ports and registers are given in the
 specification and the interface document.
 
-Figures come from the top's run of record T18 and the partition's run P17, one
-``make signoff`` from an empty build folder, with sign-off's own extraction and
-5% OCV unless a table says otherwise. Each figure names its run, and it will
-move with the next run of record. Figures that rest on the register files'
-typical-only views are estimates (see `Estimates`_). The partition's sign-off
-passed. The top's failed on one item alone, a pending row that still listed an
-electrical miss which the run no longer has, and every other item passed.
+Figures come from the top's run of record T19 and the partition's run P18, one
+``make signoff`` from an empty build folder at commit 9b7e6e9 (release 1.0),
+with sign-off's own extraction and 5% OCV unless a table says otherwise. Each
+figure names its run, and it will move with the next run of record. Figures
+that rest on the register files' typical-only views are estimates (see
+`Estimates`_). Both levels passed sign-off in that run, and every project
+check passed.
 
 Outline
 -------
@@ -21,13 +21,13 @@ Outline
 =================================  ==============================================  ==============
 item                               value                                           run
 =================================  ==============================================  ==============
-die                                259.902 x 346.680 um (90,102.8 um2)             T18 sign-off
-core                               257.742 x 344.520 um, 1.08 um inside the die    T18 sign-off
-signal layers                      M1 to M7 (routed wires on M2 to M7)             T18 sign-off
-supply layers                      M1, M2 and M5 to M9; supply pins on M9 alone    T10 database
-partition copies                   four ``hpxl_part``, 106.542 x 158.760 um each   P17, T18
-standard cells                     23,663 at the top, 55,881 in each partition     T18, P17
-register files                     28, seven in each partition                     P17
+die                                259.902 x 346.680 um (90,102.8 um2)             T19 sign-off
+core                               257.742 x 344.520 um, 1.08 um inside the die    T19 sign-off
+signal layers                      M1 to M7 (routed wires on M2 to M7)             T19 sign-off
+supply layers                      M1, M2 and M5 to M9; supply pins on M9 alone    T19 database
+partition copies                   four ``hpxl_part``, 106.542 x 158.760 um each   P18, T19
+standard cells                     23,663 at the top, 55,881 in each partition     T19, P18
+register files                     28, seven in each partition                     P18
 =================================  ==============================================  ==============
 
 The arrangement inside the die (spine, partition copies, clock corridor and
@@ -64,7 +64,7 @@ The block draws on every layer from M1 to M9 over its core, so nothing of the
 chip may be drawn over the die on those layers. Only the package's bumps lie
 above it. Cells of the chip may abut the die edge: the block's cells and rails
 stay 1.08 um inside it, and its pins reach the edge. Sign-off judged DRC on
-the die alone, and on 182 of its 910 windows (T18), so spacing across the die
+the die alone, and on 182 of its 910 windows (T19), so spacing across the die
 edge must be checked in the chip.
 
 Pins
@@ -73,7 +73,7 @@ Pins
 The block has 1,230 signal pins, every one at the die edge on a track, and 95
 supply pins on M9. North pins are on M5 (0.024 by 0.240 um), and the shader
 link pins on M4 (0.240 by 0.024 um). Positions are pin centres from the die's
-lower left corner in R0, read from the abstract of T18, which is written from
+lower left corner in R0, read from the abstract of T19, which is written from
 its routed database.
 
 North edge
@@ -124,7 +124,7 @@ Supply pins
 ``VDD`` and ``VSS`` are M9 straps 1.7 um wide that run the height of the core
 (y = 1.071 to 345.609 um). Each net repeats every 5.4 um, and the two nets
 alternate 2.7 um apart. The first strap from the west is ``VSS`` at x = 2.23 to
-3.93 um, and there are 48 ``VSS`` and 47 ``VDD`` straps (T18 abstract).
+3.93 um, and there are 48 ``VSS`` and 47 ``VDD`` straps (T19 abstract).
 
 Clocks
 ------
@@ -139,21 +139,21 @@ should be taken as sinks with the mean insertion below.
 =================================================  ==============  ==============  ====================
 figure                                             SS              FF              source
 =================================================  ==============  ==============  ====================
-``clk`` insertion, mean at port registers          429.1 ps        289.9 ps        T18 sign-off
-``clk`` insertion, all registers, late             423.2 to 486.4  282.6 to 327.2  T18 clock report
-``clk`` insertion, top registers, early            371.6 to 417.4  249.4 to 287.0  T18 clock report
-skew, flat over both levels (limit 100 ps)         63.2 ps         44.6 ps         T18 clock report
-skew at the port registers (limit 44.45 ps)        15.0 ps         12.6 ps         T18 sign-off
-H-tree tap spread, late (limit 15 ps)              1.4 ps          3.8 ps          T18 clock report
-``apb_pclk`` insertion, mean at port registers     208.4 ps        131.1 ps        T18 sign-off
-``apb_pclk`` skew at the port registers            33.4 ps         23.4 ps         T18 sign-off
+``clk`` insertion, mean at port registers          429.1 ps        289.9 ps        T19 sign-off
+``clk`` insertion, all registers, late             423.2 to 486.4  282.6 to 327.2  T19 clock report
+``clk`` insertion, top registers, early            371.6 to 417.4  249.4 to 287.0  T19 clock report
+skew, flat over both levels (limit 100 ps)         63.2 ps         44.6 ps         T19 clock report
+skew at the port registers (limit 44.45 ps)        15.0 ps         12.6 ps         T19 sign-off
+H-tree tap spread, late (limit 15 ps)              1.4 ps          3.8 ps          T19 clock report
+``apb_pclk`` insertion, mean at port registers     208.4 ps        131.1 ps        T19 sign-off
+``apb_pclk`` skew at the port registers            33.4 ps         23.4 ps         T19 sign-off
 =================================================  ==============  ==============  ====================
 
 At TT the mean insertion is 338.8 ps for ``clk`` and 158.6 ps for ``apb_pclk``.
 The worst clock slew at a register at TT is 55.0 ps. The partition's own tree
-adds 212.9 to 252.6 ps (late, SS) behind each partition clock pin (P17 clock
+adds 212.9 to 252.6 ps (late, SS) behind each partition clock pin (P18 clock
 report), and the four partition clock pins see 232.5 to 233.8 ps from ``clk``
-(late, SS, T18). The block was closed with 27 ps of setup and 10 ps of hold
+(late, SS, T19). The block was closed with 27 ps of setup and 10 ps of hold
 uncertainty on both clocks.
 
 In the scan shift mode both clocks run at 10 ns (100 MHz).
@@ -193,7 +193,7 @@ APB                    ``apb_pready`` is low while the synchronized reset is ass
 
 The bench runs ``clkreset`` and ``apbreset`` apply each reset alone in
 mid-traffic with an access in the first cycle after it, and both pass at the
-top (T18 sign-off).
+top (T19 sign-off).
 
 Power
 -----
@@ -223,15 +223,15 @@ over the pad's height. That gives 450 VDD and 420 VSS feed points: three straps
 under each pad, and two under the three VSS bumps over the spine.
 ``make hpxl_top-bumps`` writes these points into ``signoff/hpxl_top.bumps.toml``
 with ``scripts/bumps.tcl``, and the file in the repository is identical to the
-one written from the routed database of T18. A chip that feeds the block from
+one written from the routed database of T19. A chip that feeds the block from
 fewer or other points must analyse the drop again.
 
 Current and drop
 ~~~~~~~~~~~~~~~~
 
 The block draws 330.1 mW at TT (0.7 V) on the bench's sustained workload, about
-472 mA on each rail (T18 sign-off). The four partitions take 80.27 mW each
-(P17 sign-off), and the top's own logic the remaining 9.0 mW. Activity comes
+472 mA on each rail (T19 sign-off). The four partitions take 80.27 mW each
+(P18 sign-off), and the top's own logic the remaining 9.0 mW. Activity comes
 from a run without cell delays, so glitch power is left out. Of each
 partition's power, 52.1 mW are the register files' (an estimate).
 
@@ -242,8 +242,8 @@ supplies as ideal at the feed points, so the package's drop is not included.
 =========  ======  ========  ========  ===========================
 level      share   VDD       VSS       run
 =========  ======  ========  ========  ===========================
-partition  1%      0.494%    0.478%    P17 sign-off
-top        2%      1.578%    1.739%    T18 sign-off
+partition  1%      0.494%    0.478%    P18 sign-off
+top        2%      1.578%    1.739%    T19 sign-off
 sum        3%      2.072%    2.216%
 =========  ======  ========  ========  ===========================
 
@@ -281,23 +281,23 @@ their clock (889 ps and 5 ns) without a hold check. The ``scan_in`` budget is
 tighter than the others because the partitions take their scan inputs 400 ps
 after the clock and the top's longest scan wire takes about 150 ps at SS.
 
-The worst port paths of T18 at sign-off are setup +30.9 ps at SS from
+The worst port paths of T19 at sign-off are setup +30.9 ps at SS from
 ``rast_prim_data[193]``, output setup +47.0 ps at SS to ``rast_quad_ready`` and
 output hold +39.1 ps at FF to ``apb_prdata[26]``. The slew limit is 320 ps at
 SS, and no pin is over it. The top's sign-off times each partition copy by its
 Liberty view, and flat timing across both levels gives setup +2.8 ps at SS and
-hold +27.1 ps at SS and +1.3 ps at FF (T18 flat timing).
+hold +27.1 ps at SS and +1.3 ps at FF (T19 flat timing).
 
 ================================================  ==================  ==============
 latency, quad taken at the north edge to its      cycles of ``clk``   source
 first sample beat, forced launch, no contention
 ================================================  ==================  ==============
-measured                                          20 (limit 24)       T18 bench
+measured                                          20 (limit 24)       T19 bench
 pipeline table of the specification               20 to 21
 ================================================  ==================  ==============
 
 The bench's sustained workload gives 7,980 samples per 1,000 cycles against a
-goal of 7,800 (T18 sign-off).
+goal of 7,800 (T19 sign-off).
 
 Scan
 ----
@@ -311,19 +311,19 @@ clocks shift at 10 ns.
 =============  ======================  ==========  =================  ===========
 ports          chains                  clock       flops each         run
 =============  ======================  ==========  =================  ===========
-0 to 7         ``u_part0``             ``clk``     777 to 778         P17
-8 to 15        ``u_part1``             ``clk``     777 to 778         P17
-16 to 23       ``u_part2``             ``clk``     777 to 778         P17
-24 to 31       ``u_part3``             ``clk``     777 to 778         P17
-32             top, APB registers      apb_pclk    426                T18
-33 to 39       top                     ``clk``     411 to 415         T18
+0 to 7         ``u_part0``             ``clk``     777 to 778         P18
+8 to 15        ``u_part1``             ``clk``     777 to 778         P18
+16 to 23       ``u_part2``             ``clk``     777 to 778         P18
+24 to 31       ``u_part3``             ``clk``     777 to 778         P18
+32             top, APB registers      apb_pclk    426                T19
+33 to 39       top                     ``clk``     411 to 415         T19
 =============  ======================  ==========  =================  ===========
 
 The ASAP7 scan flop has only an inverted output, so every chain inverts at each
 stage. The flops of the synchronizers and reset synchronizers are on no chain.
 The order of each chain is written to ``scan_chains.txt`` beside the placed
 database of each level. A shift simulation through all 40 chains passed on the
-routed netlists of T18 and P17 (``make scan-shift-top``). No test patterns are
+routed netlists of T19 and P18 (``make scan-shift-top``). No test patterns are
 delivered, and fault coverage was not measured.
 
 Views
@@ -340,39 +340,38 @@ its source, run and check, and fails on a view that is missing or empty.
 ``make views-fault`` damages one view of each kind, and each read-back must
 then fail.
 
-The target ran at the end of the ``make signoff`` of T18 and P17 and passed.
+The target ran at the end of the ``make signoff`` of T19 and P18 and passed.
 Every view was written. KLayout read both GDS files with their abstracts,
 OpenSTA read back each level's netlist, Liberty view and SPEF at SS, TT and FF,
 and every signal pin of the six Liberty views has its limits. The partition's
 read-back at TT warned that the register files' cells have no ``VDD`` or
 ``VSS`` pin for the supply netlist's connections, and passed. The manifest
-lists 58 files but names the runs P16 and T17, the last rows of the run table
-at the commit that was built, although its views are those of P17 and T18.
-``make views-fault`` was not run on these views. ``make signoff`` as a whole
-failed on the top's sign-off alone. The last column gives what that run and
-the sign-off runs show of each view.
+lists 58 files, each with the run that made it (P18 or T19) and commit
+9b7e6e9. ``make views-fault`` then ran on these views, and each read-back
+failed on its damaged view for the damage's reason. The last column gives what
+that run and the sign-off runs show of each view.
 
 ==============================================  ===============  ================================================
-view (under ``build/views``)                    read back with   state at T18 and P17
+view (under ``build/views``)                    read back with   state at T19 and P18
 ==============================================  ===============  ================================================
 ``gds/hpxl_top.gds``, ``gds/hpxl_part.gds``     KLayout          built; sign-off found no shape of the database
                                                                  missing and ran its DRC and LVS trace on them
 ``lef/hpxl_top.lef``                            KLayout          built; same size as the GDS cell, supply pins
                                                                  on M9
-``lef/hpxl_part.lef``                           KLayout          built (P17); the abstract the top was built
-                                                                 with (T18 sign-off)
+``lef/hpxl_part.lef``                           KLayout          built (P18); the abstract the top was built
+                                                                 with (T19 sign-off)
 ``lib/hpxl_top_SS.lib``, ``_TT``, ``_FF``       OpenSTA          built, pin limits on every pin
-``lib/hpxl_part_SS.lib``, ``_TT``, ``_FF``      OpenSTA          built (P17), pin limits on every pin
+``lib/hpxl_part_SS.lib``, ``_TT``, ``_FF``      OpenSTA          built (P18), pin limits on every pin
 ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``     OpenSTA          sign-off's export of the routed databases,
-                                                                 proved equal to synthesis (T18, P17)
+                                                                 proved equal to synthesis (T19, P18)
 ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``        OpenSTA          sign-off's extraction, every loaded net
-                                                                 annotated (T18, P17); read by flat timing
-``sdc/LEVEL.func.sdc``, ``.shift.sdc``                           read by sign-off at three corners (T18, P17)
+                                                                 annotated (T19, P18); read by flat timing
+``sdc/LEVEL.func.sdc``, ``.shift.sdc``                           read by sign-off at three corners (T19, P18)
 ``sdc/hpxl_part.budget.sdc``                                     the partition's functional SDC, read by its
-                                                                 sign-off (P17)
+                                                                 sign-off (P18)
 ``reports/``                                                     flat timing of both modes, clock reports and
-                                                                 H-tree tap reports (T18 over P17), all passed
-``manifest.csv``                                                 built, 58 files; names P16 and T17 as runs
+                                                                 H-tree tap reports (T19 over P18), all passed
+``manifest.csv``                                                 built, 58 files; names P18 and T19 as runs
 ==============================================  ===============  ================================================
 
 The partition budgets are given in the floorplan document (section Partition
@@ -384,7 +383,7 @@ Estimates
 The kit's register files come with a typical view alone. Timing at SS and FF
 uses it with a derate of 10% in place of 5%, so every path into or out of a
 register file is an estimate. So is their power, 52.1 mW of each partition's
-80.27 mW (P17), and with it the drop at both levels. Of that, 43.3 mW come from
+80.27 mW (P18), and with it the drop at both levels. Of that, 43.3 mW come from
 their Liberty, and 8.8 mW are added by the partition's sign-off configuration
 (1.2 mW for each 64x64, 1.6 mW for each 128x64 and 0.8 mW for the 32x46).
 The kit has no layout for the register files either, so the GDS holds empty

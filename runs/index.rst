@@ -53,6 +53,8 @@ T17   hpxl_top   global route,       +0.4 (i)   0 (i)       met   0             
 P17   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p17_t18_make_signoff.rst``
 T18   hpxl_top   GDS, sign-off FAIL  +30.9      0           +1.3  0         0    3,143       ``p17_t18_make_signoff.rst``
                  (j)
+P18   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p18_t19_make_signoff.rst``
+T19   hpxl_top   GDS, SIGNOFF PASS   +30.9      0           +1.3  0         0    3,143       ``p18_t19_make_signoff.rst``
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
