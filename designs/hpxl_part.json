@@ -4,6 +4,7 @@
     "rtl/hpxl_pkg.sv",
     "rtl/hpxl_rst.sv",
     "rtl/hpxl_cg.sv",
+    "rtl/hpxl_rf_cg.sv",
     "rtl/hpxl_rf_64x64.sv",
     "rtl/hpxl_rf_128x64.sv",
     "rtl/hpxl_rf_32x46.sv",

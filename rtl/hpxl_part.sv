@@ -134,6 +134,7 @@ module hpxl_part
   part_planes u_planes (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .bc_valid      (bc_valid),
     .bc_data       (bc_data),
     .issue_valid   (issue_valid),
@@ -223,6 +224,7 @@ module hpxl_part
   part_launch u_launch (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_i       (sample_i),
     .sample_j       (sample_j),

@@ -2,6 +2,7 @@ module hpxl_rf_32x46
   import hpxl_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        wen,
   input  logic [4:0]  waddr,
   input  logic [45:0] wdata,
@@ -10,13 +11,31 @@ module hpxl_rf_32x46
   output logic [45:0] rdata
 );
 
+  // each port clocked only in the cycles that access it
+  logic wclk;
+  logic rclk;
+
+  hpxl_rf_cg u_cg_write (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (wclk)
+  );
+
+  hpxl_rf_cg u_cg_read (
+    .clk     (clk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (rclk)
+  );
+
   fakeregfile_32x46 u_mem (
-    .wclk      (clk),
+    .wclk      (wclk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({46{1'b1}}),
-    .rclk      (clk),
+    .rclk      (rclk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata)

@@ -3,6 +3,7 @@ module part_launch
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [LANES-1:0]                 sample_valid,
   input  logic [LANES-1:0][FP_W-1:0]       sample_i,
   input  logic [LANES-1:0][FP_W-1:0]       sample_j,
@@ -275,13 +276,14 @@ module part_launch
 
   for (genvar b = 0; b < LANES; b++) begin : g_bank
     hpxl_rf_128x64 u_bank (
-      .clk   (clk),
-      .wen   (bank_write[b]),
-      .waddr (bank_waddr[b]),
-      .wdata (bank_wdata[b]),
-      .ren   (bank_read[b]),
-      .raddr (command_row[BANK_ADDR_W-1:0]),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .test_en (scan_en),
+      .wen     (bank_write[b]),
+      .waddr   (bank_waddr[b]),
+      .wdata   (bank_wdata[b]),
+      .ren     (bank_read[b]),
+      .raddr   (command_row[BANK_ADDR_W-1:0]),
+      .rdata   (bank_rdata[b])
     );
   end
 
@@ -365,13 +367,14 @@ module part_launch
   assign head_last = head_left == '0;
 
   hpxl_rf_32x46 u_hdr (
-    .clk   (clk),
-    .wen   (header_valid),
-    .waddr (header_addr),
-    .wdata (header_data),
-    .ren   (head_ask),
-    .raddr (head_ptr),
-    .rdata (head_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .wen     (header_valid),
+    .waddr   (header_addr),
+    .wdata   (header_data),
+    .ren     (head_ask),
+    .raddr   (head_ptr),
+    .rdata   (head_rdata)
   );
 
   always_ff @(posedge clk) begin

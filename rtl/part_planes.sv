@@ -3,6 +3,7 @@ module part_planes
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     bc_valid,
   input  logic [BC_W-1:0]          bc_data,
   input  logic                     issue_valid,
@@ -132,43 +133,47 @@ module part_planes
 
   // plane store
   hpxl_rf_64x64 u_rf0 (
-    .clk   (clk),
-    .wen   (write_valid),
-    .waddr (write_slot),
-    .wdata (write_data[0 +: 64]),
-    .ren   (read_enable),
-    .raddr (entry_slot),
-    .rdata (read_data[0 +: 64])
+    .clk     (clk),
+    .test_en (scan_en),
+    .wen     (write_valid),
+    .waddr   (write_slot),
+    .wdata   (write_data[0 +: 64]),
+    .ren     (read_enable),
+    .raddr   (entry_slot),
+    .rdata   (read_data[0 +: 64])
   );
 
   hpxl_rf_64x64 u_rf1 (
-    .clk   (clk),
-    .wen   (write_valid),
-    .waddr (write_slot),
-    .wdata (write_data[64 +: 64]),
-    .ren   (read_enable),
-    .raddr (entry_slot),
-    .rdata (read_data[64 +: 64])
+    .clk     (clk),
+    .test_en (scan_en),
+    .wen     (write_valid),
+    .waddr   (write_slot),
+    .wdata   (write_data[64 +: 64]),
+    .ren     (read_enable),
+    .raddr   (entry_slot),
+    .rdata   (read_data[64 +: 64])
   );
 
   hpxl_rf_64x64 u_rf2 (
-    .clk   (clk),
-    .wen   (write_valid),
-    .waddr (write_slot),
-    .wdata (write_data[128 +: 64]),
-    .ren   (read_enable),
-    .raddr (entry_slot),
-    .rdata (read_data[128 +: 64])
+    .clk     (clk),
+    .test_en (scan_en),
+    .wen     (write_valid),
+    .waddr   (write_slot),
+    .wdata   (write_data[128 +: 64]),
+    .ren     (read_enable),
+    .raddr   (entry_slot),
+    .rdata   (read_data[128 +: 64])
   );
 
   hpxl_rf_64x64 u_rf3 (
-    .clk   (clk),
-    .wen   (write_valid),
-    .waddr (write_slot),
-    .wdata (write_data[192 +: 64]),
-    .ren   (read_enable),
-    .raddr (entry_slot),
-    .rdata (read_data[192 +: 64])
+    .clk     (clk),
+    .test_en (scan_en),
+    .wen     (write_valid),
+    .waddr   (write_slot),
+    .wdata   (write_data[192 +: 64]),
+    .ren     (read_enable),
+    .raddr   (entry_slot),
+    .rdata   (read_data[192 +: 64])
   );
 
   function automatic logic [5:0] count_ones(input logic [COV_W-1:0] bits);

@@ -2,7 +2,8 @@
 # usage: scripts/cell_models.sh OUTPUT
 #
 # The clock gates have a state table, which read_liberty does not take, so they
-# are left out here and modelled in sim/ICGx1_ASAP7_75t_L.v.
+# are left out here and modelled in sim/ICGx1_ASAP7_75t_L.v and
+# sim/ICGx8DC_ASAP7_75t_L.v.
 set -euo pipefail
 
 out=$1

@@ -56,7 +56,7 @@ fi
 
 iverilog -g2012 -s hpxl_reset_tb -o "$work/reset_tb.vvp" \
   "${files[@]}" sim/fakeregfile_64x64.v sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v \
-  sim/ICGx1_ASAP7_75t_L.v tb/hpxl_reset_tb.sv > "$work/compile.log" 2>&1 || {
+  sim/ICGx1_ASAP7_75t_L.v sim/ICGx8DC_ASAP7_75t_L.v tb/hpxl_reset_tb.sv > "$work/compile.log" 2>&1 || {
   grep -v "sorry: constant selects\|cannot be synthesized" "$work/compile.log"
   echo "XCHECK FAIL: the simulation did not compile"
   exit 1

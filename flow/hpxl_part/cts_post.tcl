@@ -1,12 +1,12 @@
 source $::env(HPXL_ROOT)/flow/common/checks.tcl
 
 # register files onto the register tree
-# Each register file gets a clock buffer of its own beside its clock pins,
-# driven from the net that feeds the nearest leaf buffer, so that it is
-# clocked at the level of the flops around it. Hung on the leaf itself, its
-# two pins of 25 fF each broke the clock slew limit. Only leaves that reach
-# the clk port through buffers alone qualify, because a leaf behind a lane's
-# clock gate stops while the lane is idle.
+# The clock gates of each register file's two ports are fed from the net that
+# feeds the nearest leaf buffer, so that the gates stand at the level of the
+# leaf buffers and the register file is clocked at the level of the flops
+# around it. Only leaves that reach the clk port through buffers alone
+# qualify, because a leaf behind a lane's clock gate stops while the lane is
+# idle.
 proc hpxl_ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -35,13 +35,13 @@ foreach net [$block getNets] {
 }
 
 set memories {}
-set count 0
 foreach entry $::hpxl_sram_clocks {
-  dict lappend memories [lindex $entry 0] [lindex $entry 1]
+  lassign $entry inst_name port gate_name
+  dict lappend memories $inst_name $gate_name
 }
-dict for {inst_name ports} $memories {
+dict for {inst_name gate_names} $memories {
   set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm [lindex $ports 0]] getAvgXY] found x y
+  lassign [[$inst findITerm wclk] getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -50,20 +50,14 @@ dict for {inst_name ports} $memories {
     if {$distance < $best_distance} { set best $driver; set best_distance $distance }
   }
   if {$best eq ""} { error "hpxl: no leaf of the register tree for $inst_name" }
-
-  set name clkbuf_regfile_$count
-  incr count
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach port $ports {
-    [$inst findITerm $port] connect $net
+  set feed [[$best findITerm A] getNet]
+  foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $feed
+    lassign [$gate getLocation] gx gy
+    puts [format "hpxl: %s clocked by %s %.1f um from its clock pins, fed like %s %.1f um away" $inst_name $gate_name \
+      [expr {(abs($gx - $x) + abs($gy - $y)) / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
   }
-  puts [format "hpxl: %s clocked by %s beside it, fed like %s %.1f um away" $inst_name $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # constraints again with the tree built
