@@ -399,15 +399,28 @@ routed wires.
 
 The split buffers of that repair are the smallest buffer, placed at the
 driver, and the scan enable's share of them reached 392 ps as routed (T8a).
-What the estimate misses is repaired on the routed database, before the final
-report. ``flow/common/eco_resize.tcl`` extracts the routed wires and gives the
-driver of every net over 85% of the slew limit the smallest stronger size of
-the same cell and threshold voltage that brings the net under that ceiling.
-``flow/common/eco_route.tcl`` then applies the sizes to the database as it was
-routed, legalizes the resized cells with every other cell locked, and routes
-the whole level again from new guides. Routing only the nets of the resized
-cells, with the other wires kept, stopped on a pin without an access point
-(DRT-1231) on a trial.
+Even on the scaled estimate, 43 of them stood over 85% of the limit on the
+routed wires of T16 to T19, and resizing them on the routed database cost a
+second detailed route of the whole top. The routing stage therefore sizes
+drivers once more on its final global routes, after the stock repair and
+before detailed routing (``flow/hpxl_top/grt_resize.tcl``). The driver of
+every net with a pin over 55% of its limit (``HPXL_GRT_RESIZE_MARGIN``) takes
+the smallest stronger size of the same cell and threshold voltage that brings
+the net under that ceiling, a buffer already at its largest size has the
+farther half of its loads moved to a new buffer of its cell, and only the
+nets of the changed cells are routed globally again. A partition pin's limit is
+the ``max_transition`` of the partition's slow view. Flops and partition
+outputs are left as they are and listed.
+
+The routed database is then checked before the final report.
+``flow/common/eco_resize.tcl`` extracts the routed wires and gives the driver
+of every net still over 85% of the slew limit the smallest stronger size that
+brings the net under that ceiling. Only when it changes a cell, or when
+detailed routing left a marker, does ``flow/common/eco_route.tcl`` apply the
+sizes to the database as it was routed, legalize the resized cells with every
+other cell locked, and route the whole level again from new guides. Routing
+only the nets of the resized cells, with the other wires kept, stopped on a
+pin without an access point (DRT-1231) on a trial.
 
 The final report's timing ECO swaps threshold voltages on the routed database
 as in the partition, after the H-tree's tap balance. A hold path whose gates

@@ -91,19 +91,24 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# The first detailed route gives the slew ECO its parasitics, and the ECO
-# routes every net again. It stops after 30 passes, because T12's sat at one
-# marker from its 22nd pass to past its 49th, with single passes of over half
-# an hour. The ECO stage routes again whenever markers remain.
+# The detailed route stops after 30 passes, because T12's sat at one marker
+# from its 22nd pass to past its 49th, with single passes of over half an
+# hour.
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
-
-# slew eco
-# Drivers of nets over 85% of a pin's slew limit on the extracted routed wires
-# take a stronger size, and their nets are routed again.
-export HPXL_ECO_RESIZE_MARGIN = 15
+# Drivers of nets over 55% of a pin's slew limit on the final global routes
+# take a stronger size before detailed routing (grt_resize.tcl). The routed
+# wires of T16 to T19 put 43 nets that repair had left under 70% on the
+# estimate over 85%, and 14 pins over their limits.
+export POST_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/grt_resize.tcl
+export HPXL_GRT_RESIZE_MARGIN = 45
 # the cells' default_max_transition; the partition's pins take theirs from its view
 export HPXL_ECO_SLEW_LIMIT = 320
+
+# slew eco
+# Drivers of nets still over 85% of a pin's slew limit on the extracted routed
+# wires take a stronger size, and the top is routed again.
+export HPXL_ECO_RESIZE_MARGIN = 15
 
 # final report
 # The timing ECO of threshold-voltage swaps runs as in the partition, with its

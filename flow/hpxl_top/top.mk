@@ -71,7 +71,9 @@ HPXL_TOP_KEY_cts := $(call hpxl_top_key,$(HPXL_TOP_KEY_place),clock tree, \
   $(addprefix $(HPXL_TOP_FLOW)/,htree.tcl taps.tcl cts_post.tcl clock_view.py) \
   $(addprefix $(HPXL_TOP_ROOT)/scripts/,htree_report.tcl clock_corner.tcl annotation.tcl) \
   $(HPXL_TOP_ROOT)/flow/common/checks.tcl,$(HPXL_TOP_PART_CLOCK_ROOT))
-HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing,$(HPXL_TOP_FLOW)/route_pre.tcl)
+HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing, \
+  $(addprefix $(HPXL_TOP_FLOW)/,route_pre.tcl grt_resize.tcl) \
+  $(HPXL_TOP_ROOT)/flow/common/view_limits.tcl)
 HPXL_TOP_KEY_eco := $(call hpxl_top_key,$(HPXL_TOP_KEY_route),slew eco, \
   $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_resize.tcl eco_parasitics.tcl view_limits.tcl eco_route.tcl net_names.tcl))
 HPXL_TOP_KEY_report := $(call hpxl_top_key,$(HPXL_TOP_KEY_eco),final report, \
@@ -119,11 +121,13 @@ $(eval $(call hpxl_top_stage,cts,place,do-4_1_cts do-4_cts,$(HPXL_TOP_CLOCK_FILE
 $(eval $(call hpxl_top_stage,route,cts, \
   do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED)))
 
-# Slew ECO on the routed wires: eco_resize.tcl chooses driver sizes and net
-# splits on extracted parasitics, and eco_route.tcl applies them to the routed database,
-# which it writes as 5_route.odb. Both read 5_3_fillcell.odb, so the stage can
-# run again without routing again. With no driver to resize, no net to split
-# and no marker left by the first route, the routing stage's 5_route.odb stands.
+# Slew check on the routed wires. The routing stage has sized drivers on its
+# global routes (grt_resize.tcl), so that the routed wires normally leave
+# nothing here, and the routing stage's 5_route.odb stands. Otherwise
+# eco_resize.tcl chooses driver sizes and net splits on extracted parasitics,
+# and eco_route.tcl applies them to the routed database, routes it again and
+# writes it as 5_route.odb. Both read 5_3_fillcell.odb, so the stage can run
+# again without routing again.
 $(HPXL_TOP_STAMPS)/eco.$(HPXL_TOP_KEY_eco): | $(HPXL_TOP_STAMPS)/route.$(HPXL_TOP_KEY_route) $(HPXL_TOP_CLOCK_FILES)
 	rm -f $(HPXL_TOP_STAMPS)/eco.*
 	$(HPXL_TOP_ORFS) DONT_USE_CELLS="$(HPXL_TOP_DONT_USE)" $(HPXL_TOP_CLOCKED) \
