@@ -156,6 +156,22 @@ spread of the five tap arrivals at SS and FF. On T18 four BUFx4 buffers gave
 3.4 ps. ``clock_tree_synthesis -clk_nets`` then builds only below the top's
 tap, the APB clock and the clock gates' outputs.
 
+The tree builder clusters registers under leaf buffers only in a tree of 200
+sinks or more. Each APB clock gate drives 131 to 163 registers, so its tree is
+a plain H-tree over their spread, with its leaf buffers at the H-tree's branch
+points. The APB registers have no timing pressure and spread over about 56 by
+173 um, into the channels beside the partitions, and a branch point that falls
+on a partition has its buffer legalized into the spine, up to 70 um from its
+registers. That leaf wire set T19's worst clock slew (55.0 ps at TT, on
+``clknet_4_14__leaf_u_apb/transfer_clk``). After the tree is built, the
+registers of each gate are therefore grouped again by position into as many
+groups as the tree has leaves, each leaf buffer drives one group from its
+centre, and every other buffer of the gate's tree moves to the centre of its
+loads (``flow/hpxl_top/gated_leaves.tcl``). On the clock tree of T19's flow
+this took the widest leaf of the transfer register's tree from 74 to 15 um
+(half-perimeter) and the worst leaf slew at TT on estimates from 59.6 to
+20.1 ps.
+
 After the tree is built, delay buffers go one at a time between the top's tap
 and the root of its own tree until the mean insertion of the top's registers
 below the tap is nearest to the partition's, read from the clock tree path arcs

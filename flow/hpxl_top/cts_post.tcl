@@ -6,6 +6,7 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+source $::env(HPXL_ROOT)/flow/hpxl_top/gated_leaves.tcl
 estimate_parasitics -placement
 
 # insertion of the top's registers below its tap, at SS

@@ -68,7 +68,7 @@ HPXL_TOP_KEY_global_place := $(call hpxl_top_key,$(HPXL_TOP_KEY_pdn),global plac
 HPXL_TOP_KEY_resize := $(call hpxl_top_key,$(HPXL_TOP_KEY_global_place),resizing,)
 HPXL_TOP_KEY_place := $(call hpxl_top_key,$(HPXL_TOP_KEY_resize),detailed placement,)
 HPXL_TOP_KEY_cts := $(call hpxl_top_key,$(HPXL_TOP_KEY_place),clock tree, \
-  $(addprefix $(HPXL_TOP_FLOW)/,htree.tcl taps.tcl cts_post.tcl clock_view.py) \
+  $(addprefix $(HPXL_TOP_FLOW)/,htree.tcl taps.tcl cts_post.tcl gated_leaves.tcl clock_view.py) \
   $(addprefix $(HPXL_TOP_ROOT)/scripts/,htree_report.tcl clock_corner.tcl annotation.tcl) \
   $(HPXL_TOP_ROOT)/flow/common/checks.tcl,$(HPXL_TOP_PART_CLOCK_ROOT))
 HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing, \
