@@ -12,6 +12,7 @@ include flow/hpxl_top/top.mk
 include sim/sim.mk
 include scripts/scripts.mk
 include scripts/views.mk
+include scripts/power.mk
 
 help:
 	@echo "make bench      bench on the RTL at both levels (signoff lock, design, bench)"
