@@ -375,9 +375,107 @@ Clocks and test
 ``clk`` (889 ps) clocks everything but the APB slave and register file, which run
 on ``apb_pclk`` (5 ns, asynchronous to ``clk``). Clock gates (``hpxl_cg``, an ICG
 with test enable tied to ``scan_en``) stop the lane pipelines when no sample is in
-them and the configuration registers between updates. Scan mode shifts both clocks
+them and the configuration registers between updates. Each register file port
+has a clock gate of its own behind the register file's wrapper (``hpxl_rf_cg``),
+enabled by that port's enable, so that a port is clocked only in the cycles that
+write or read it; ``scan_en`` holds these gates open too. A port that is not
+enabled holds its data, as the register file does on a clock edge with its
+enable low, so the gates change no value that the design reads (section Power
+gives their reason). Scan mode shifts both clocks
 at 10 ns. Chains are separate per clock domain, at most 1,000 flops each; each
 partition has eight chains and the top eight of its own.
+
+Power
+-----
+
+Sign-off measures power on the final netlist of each level with its extracted
+parasitics, at the typical corner, with the activity of the bench's workload run
+(4,215 cycles of ``clk`` at 889 ps, reset and drain included). The register
+files' views are the kit's, which give typical figures only, so every register
+file figure is an estimate. Sign-off adds to each register file the power that
+the Targets give it for the drop analysis (1.2 mW for a 64x64, 1.6 mW for a
+128x64, 0.8 mW for a 32x46), 8.8 mW in each partition, and the top counts each
+partition at the power of the partition's own run. ``make power-units-LEVEL``
+sums sign-off's power by instance into the units below, ``make activity``
+counts, in the workload run of the RTL, the cycles in which each register file
+port is enabled and each clock gate is open, and ``make gated-flops-LEVEL``
+counts the flops behind each clock gate of a routed database.
+
+Where the partition's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 (run P18; the units from its database as rebuilt at commit
+42bffc7, whose sign-off gave P18's figures to the last digit), and the
+partition with its register file ports gated (run P19), in mW:
+
+=============================================  =======  =======
+sign-off group                                 P18      P19
+=============================================  =======  =======
+register files, the kit's view                 43.31    14.94
+register files, the Targets' figures           8.80     8.80
+clock network                                  11.15    11.17
+sequential                                     9.58     9.58
+combinational                                  7.44     7.44
+total (leakage 1.00 of it)                     80.27    51.92
+=============================================  =======  =======
+
+================================  =======  =======  ==========================
+unit                              P18      P19      flops, share behind a gate
+================================  =======  =======  ==========================
+lane 0, lane 1                    7.75     7.71     636 each, 99.2%
+launch, without register files    3.02     3.03     1,283, none
+planes, without register files    1.42     1.42     972, none
+scoreboard                        0.56     0.57     378, none
+queue                             2.06     2.06     1,360, none
+expander                          1.69     1.70     958, 13.5%
+register files, launch banks      15.73    15.45
+register files, header table      6.99     1.68
+register files, plane store       29.54    6.85
+clock tree                        11.14    11.04
+port, repair and hold buffers     0.36     0.41
+total                             80.27    51.92    6,225, 22.3%
+================================  =======  =======  ==========================
+
+The register file rows include the Targets' figures and the wrappers' input
+buffers and, in P19, their clock gates. The kit's register-file view charges
+1.345 pJ on each rising and each falling edge of ``wclk`` and of ``rclk``,
+whatever the enables do: 3.03 mW for each clock pin at 1.125 GHz, 6.19 mW for
+each register file with its data pins, the same for a plane store that is
+written eight times in the workload as for a launch bank written in almost
+every cycle.
+
+Register file ports in the workload (``make activity``, the same in all four
+partitions):
+
+=======================  ==========================  ============  ==========
+register file            port                        enabled       share
+=======================  ==========================  ============  ==========
+plane store (4)          write (one per primitive)   8 cycles      0.2%
+plane store (4)          read (one per quad)         512 cycles    12.1%
+header table             write and read, per quad    512 cycles    12.1%
+launch bank (2)          write and read, per sample  4,096 cycles  97.2%
+=======================  ==========================  ============  ==========
+
+Clock gates in the workload: the two lane gates are open in 97.3% of cycles,
+the expander's five configuration gates in 1.0%. In P18, 1,391 of the
+partition's 6,225 flops are behind a gate (22.3%); no register file clock pin
+is.
+
+Measures
+~~~~~~~~
+
+Each register file port is clocked only in the cycles that access it
+(section Clocks and test). From the rates above and 3.03 mW for each clock
+pin, the saving is 22.7 mW in the plane store, 5.3 mW in the header table
+and 0.3 mW in the launch banks, 28.4 mW in all; P19 measured 28.35 mW less
+than P18 (80.27 to 51.92 mW, 35%), with the function, the period and the
+bench's throughput unchanged. As every register file figure, this rests on the
+kit's typical-only view and is an estimate.
+
+Not taken: gating the lanes further saves nothing in the workload, since their
+gates are open in 97% of cycles; the launch banks are accessed in 97% of cycles.
+The largest group left is the clock tree (11.0 mW), then the ungated flops of
+the queue, launch, planes and scoreboard, which load under enables.
 
 Pipeline and latency
 --------------------

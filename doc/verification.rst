@@ -227,6 +227,16 @@ an issued quad. The marker waits there only until its slot's broadcast has been
 written, so a close by rule 3, 4 or 5 comes a cycle or two later, with the same
 quads in the wave.
 
+One more inverts the clock of a register file port's clock gate. The port then
+writes or reads on the falling edge, half a cycle after its enable, address and
+data were set on the rising edge, and its read data are in place before the
+rising edge that captures them. A read and a write of one word in the same
+cycle would differ, but the design makes none: the register file model returns
+unknown data for it, and assertions in the launch unit exclude it for the banks
+and the header table. In a simulation without delays the port therefore gives
+the same values as on the rising edge, and only the layout's timing tells the
+two apart.
+
 Gate-level checks
 -----------------
 
