@@ -79,3 +79,27 @@ proc functional_mode {} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 }
+
+# mode constraints, with the tree built
+# In the shift mode the top's shift SDC is read as written on the top's own
+# database, with its port budgets against the top's own registers, as in the
+# functional mode. Sourced again here, it would take the mean clock arrival
+# over the partitions' registers too. The partitions' own constraints are not
+# read, because their clock comes through the top's tree and their port
+# budgets give way to the paths that cross the boundary.
+proc mode_constraints {} {
+  if {![info exists ::env(HPXL_MODE)] || $::env(HPXL_MODE) ni {func shift}} {
+    error "$::script: HPXL_MODE is not func or shift"
+  }
+  set mode $::env(HPXL_MODE)
+  puts "mode $mode"
+  if {$mode eq "func"} {
+    functional_mode
+  } else {
+    read_sdc [input HPXL_TOP_SDC]
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+  }
+  return $mode
+}

@@ -15,26 +15,44 @@ set count [expr {[info exists ::env(HPXL_PATHS)] ? $::env(HPXL_PATHS) : 10}]
 set script flat_timing
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# mode constraints, with the tree built
-# In the shift mode the top's shift SDC is read as written on the top's own
-# database, with its port budgets against the top's own registers, as in the
-# functional mode. Sourced again here, it would take the mean clock arrival
-# over the partitions' registers too. The partitions' own constraints are not
-# read, because their clock comes through the top's tree and their port
-# budgets give way to the paths that cross the boundary.
-if {![info exists ::env(HPXL_MODE)] || $::env(HPXL_MODE) ni {func shift}} {
-  error "flat_timing: HPXL_MODE is not func or shift"
+set mode [mode_constraints]
+
+# The periods and uncertainties that setup and hold are judged against, as
+# the session holds them; both corners read the same constraints.
+proc clock_lines {} {
+  set file [file tempfile name .sdc]
+  close $file
+  write_sdc -no_timestamp $name
+  set file [open $name]
+  set sdc [split [read $file] \n]
+  close $file
+  file delete $name
+  set clocks {}
+  set between 0
+  foreach line $sdc {
+    if {[regexp {^create_clock -name (\S+) -period ([0-9.]+) } $line -> clock period]} {
+      dict set clocks $clock period $period
+    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$} $line -> check value clock]} {
+      dict set clocks $clock $check $value
+    } elseif {[regexp {^set_clock_uncertainty -(rise|fall)_from } $line]} {
+      incr between
+    } elseif {[string match "set_clock_uncertainty *" $line]} {
+      error "flat_timing: clock uncertainty not read: '$line'"
+    }
+  }
+  if {![dict size $clocks]} { error "flat_timing: the constraints create no clock" }
+  set lines {}
+  dict for {clock values} $clocks {
+    if {![dict exists $values period]} { error "flat_timing: uncertainty on $clock, which is no clock" }
+    set uncertainty [lmap check {setup hold} {
+      expr {[dict exists $values $check] ? [format "%.1f ps %s" [dict get $values $check] $check] : "none for $check"}
+    }]
+    lappend lines [format "clock %s: period %.1f ps, uncertainty %s" $clock [dict get $values period] [join $uncertainty {, }]]
+  }
+  if {$between} { lappend lines "uncertainty between clocks: $between settings" }
+  return $lines
 }
-set mode $::env(HPXL_MODE)
-puts "mode $mode"
-if {$mode eq "func"} {
-  functional_mode
-} else {
-  read_sdc [input HPXL_TOP_SDC]
-  set_propagated_clock [all_clocks]
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
-}
+foreach line [clock_lines] { puts $line }
 
 # leaf loads of a net and of the nets below its hierarchical pins
 proc net_loads {net} {
@@ -104,8 +122,8 @@ set unchecked [sta::redirect_string_end]
 puts -nonewline $unchecked
 if {[string trim $unchecked] ne ""} { lappend faults "unclocked or unconstrained endpoints" }
 
-# whole design
-set sides [expr {$corner eq "slow" ? {max min} : {min}}]
+# whole design, setup and hold at each corner
+set sides {max min}
 foreach side $sides {
   set check [dict get {max setup min hold} $side]
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -166,21 +184,32 @@ if {$mode eq "func" && $corner eq "slow"} {
     if {[llength $rows] != $counted} { error "flat_timing: $counted $kind violations, [llength $rows] read" }
   }
 
-  # The top's flow sets a fanout limit of 32 on the whole design for its own
-  # repair. The partition's constraints set none, so its drivers are left out.
+  # The top's flow sets a fanout limit on the whole design for its own
+  # repair, so flat timing reports it on partition drivers too. The partition
+  # is signed off with its own limits, and its constraints set no fanout
+  # limit, so its drivers are left out and counted.
   set inside 0
+  set inside_limits {}
   dict for {kind rows} $listed {
     foreach row $rows {
       lassign $row name value limit
       if {$kind eq "fanout" && [regexp {^u_part\d+/} $name]} {
         incr inside
+        lappend inside_limits [format %g $limit]
         continue
       }
       lappend violations [list $kind $name $value $limit {*}[net_driver [sta::get_port_pin_error pin $name]]]
     }
   }
-  puts "electrical: [llength [dict get $listed slew]] slew, [llength [dict get $listed capacitance]] capacitance and\
-    [llength [dict get $listed fanout]] fanout violations listed, $inside partition drivers over the top's fanout limit left out"
+  set remaining [expr {[llength [dict get $listed fanout]] - $inside}]
+  puts "electrical: [llength [dict get $listed slew]] slew and [llength [dict get $listed capacitance]] capacitance violations listed"
+  if {$inside} {
+    puts "electrical: the fanout limit of [join [lsort -unique -real $inside_limits] { and }], which the top's flow sets on\
+      the whole design, is reported on $inside partition drivers; they are left out because the partition is signed off\
+      with its own limits, and $remaining fanout violations remain"
+  } else {
+    puts "electrical: the top's fanout limit is reported on no partition driver, and $remaining fanout violations remain"
+  }
 
   # Partition inputs are held to the transition that the partition is timed
   # with. OpenSTA takes no slew limit on a hierarchical pin, so each input's

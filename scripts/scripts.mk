@@ -45,11 +45,12 @@ HPXL_BUDGET_TARGETS = $(addprefix budgets-,$(HPXL_CORNERS))
 .PHONY: budgets budgets-fault $(HPXL_BUDGET_TARGETS)
 
 # targets that sign-off does not measure, each run with its log
-target-checks: flat-timing clock-report cell-share htree-report
+target-checks: flat-timing clock-report cell-share htree-report worst-paths
 
 target-faults: flat-timing-fault clock-report-fault cell-share-fault budgets-fault htree-report-fault views-fault
 
-# flat timing of both levels, one mode and corner per session
+# flat timing of both levels, one mode and corner per session, setup and
+# hold at both corners
 flat-timing: $(HPXL_FLAT_TARGETS)
 
 # clock gates
@@ -100,6 +101,39 @@ $(addprefix flat-timing-shift-,$(HPXL_CORNERS)): flat-timing-shift-%: $(HPXL_FLA
 	$(call hpxl_flat_data,$*,$(HPXL_FINAL_NETLIST_hpxl_part)) HPXL_TOP_SDC=$(call hpxl_shift_sdc,$*) \
 	  $(call hpxl_flat_timing,$*,shift) 2>&1 | tee $(HPXL_SCRIPTS_OUT)/flat_timing_shift_$*.log; exit $${PIPESTATUS[0]}
 
+# the three worst setup and hold paths of each level alone and of both levels
+# flat, in the functional mode, one corner per session and each into a text
+# file of its own: setup at SS, hold at SS and FF
+HPXL_WORST_LEVELS = hpxl_part hpxl_top flat
+HPXL_WORST_TARGETS = $(foreach level,$(HPXL_WORST_LEVELS),$(addprefix worst-paths-$(level)-,$(HPXL_CORNERS)))
+HPXL_WORST_CHECKS_slow = setup hold
+HPXL_WORST_CHECKS_fast = hold
+hpxl_worst_paths = HPXL_LEVEL=$(1) HPXL_MODE=func HPXL_CORNER=$(2) HPXL_CHECKS="$(HPXL_WORST_CHECKS_$(2))" \
+  HPXL_WORST_PATHS=$(HPXL_SCRIPTS_OUT)/worst_paths_$(1)_func_$(2).txt
+hpxl_worst_level = $(call hpxl_worst_paths,$(1),$(2)) \
+  HPXL_ODB=$(HPXL_FINAL_ODB_$(1)) HPXL_SPEF=$(HPXL_FINAL_SPEF_$(1)_$(2)) HPXL_SDC=constraints/$(1).func.sdc \
+  openroad -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/worst_paths.tcl \
+  2>&1 | grep -v STA-1212 | tee $(HPXL_SCRIPTS_OUT)/worst_paths_$(1)_func_$(2).log; exit $${PIPESTATUS[0]}
+
+.PHONY: worst-paths $(HPXL_WORST_TARGETS)
+
+worst-paths: $(HPXL_WORST_TARGETS)
+
+$(addprefix worst-paths-hpxl_part-,$(HPXL_CORNERS)): worst-paths-hpxl_part-%:
+	mkdir -p $(HPXL_SCRIPTS_OUT)
+	HPXL_LIBS="$(HPXL_LIBS_$*)" $(call hpxl_worst_level,hpxl_part,$*)
+
+$(addprefix worst-paths-hpxl_top-,$(HPXL_CORNERS)): worst-paths-hpxl_top-%:
+	mkdir -p $(HPXL_SCRIPTS_OUT)
+	test -f "$(HPXL_PART_VIEW_$*)" || { echo "worst_paths: no $* view of hpxl_part"; exit 1; }
+	HPXL_LIBS="$(HPXL_LIBS_$*) $(HPXL_PART_VIEW_$*)" $(call hpxl_worst_level,hpxl_top,$*)
+
+$(addprefix worst-paths-flat-,$(HPXL_CORNERS)): worst-paths-flat-%: $(HPXL_FLAT_GATE_VIEWS)
+	mkdir -p $(HPXL_SCRIPTS_OUT)
+	$(call hpxl_flat_data,$*,$(HPXL_FINAL_NETLIST_hpxl_part)) HPXL_LIBS="$(call hpxl_flat_libs,$*)" \
+	  $(call hpxl_worst_paths,flat,$*) sta -no_splash -threads $(HPXL_SCRIPTS_THREADS) -exit scripts/worst_paths.tcl \
+	  2>&1 | tee $(HPXL_SCRIPTS_OUT)/worst_paths_flat_func_$*.log; exit $${PIPESTATUS[0]}
+
 # partition port budgets from flat timing, one corner per session
 hpxl_flat_data = HPXL_CORNER=$(1) HPXL_LIBS="$(HPXL_LIBS_$(1))" \
   HPXL_TOP_NETLIST=$(HPXL_FINAL_NETLIST_hpxl_top) HPXL_TOP_SPEF=$(HPXL_FINAL_SPEF_hpxl_top_$(1)) \
@@ -146,7 +180,8 @@ $(HPXL_SHARE_TARGETS): cell-share-%:
 # fail for the fault's reason. The electrical check runs on the top's buffers
 # from BUFx6f up cut to BUFx2, which must take pins over the kit's slew limit
 # and partition inputs over the partition's own slews at their cell inputs,
-# and part_input_slews.tcl on a partition SPEF with nets left out.
+# part_input_slews.tcl on a partition SPEF with nets left out, and setup at FF
+# on the top's SDC with the clk period halved, where it must fail alone.
 flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	tclsh tests/cases/spef_missing_nets.tcl $(HPXL_FINAL_SPEF_hpxl_part_slow) $(HPXL_SCRIPTS_OUT)/fault_missing_nets.spef
 	if $(call hpxl_flat_data,slow,$(HPXL_FINAL_NETLIST_hpxl_part)) \
@@ -176,6 +211,12 @@ flat-timing-fault: $(HPXL_FLAT_GATE_VIEWS) part-input-slews
 	  > $(HPXL_SCRIPTS_OUT)/fault_flat_shift.log 2>&1; then \
 	  echo "flat_timing passed a shift mode with scan_en left free"; exit 1; fi
 	grep "flat_timing shift fast: FAIL (scan_en not at 1" $(HPXL_SCRIPTS_OUT)/fault_flat_shift.log
+	tclsh tests/cases/clk_period_halved.tcl $(HPXL_FINAL_SDC_hpxl_top) $(HPXL_SCRIPTS_OUT)/fault_clk_period_halved.sdc
+	if $(call hpxl_flat_data,fast,$(HPXL_FINAL_NETLIST_hpxl_part)) \
+	  HPXL_TOP_SDC=$(HPXL_SCRIPTS_OUT)/fault_clk_period_halved.sdc $(call hpxl_flat_timing,fast,func) \
+	  > $(HPXL_SCRIPTS_OUT)/fault_flat_fast_setup.log 2>&1; then \
+	  echo "flat_timing passed setup at FF with the clk period halved"; exit 1; fi
+	grep "flat_timing func fast: FAIL (setup at fast)$$" $(HPXL_SCRIPTS_OUT)/fault_flat_fast_setup.log
 
 clock-report-fault:
 	mkdir -p $(HPXL_SCRIPTS_OUT)
