@@ -260,9 +260,9 @@ cell inputs is the same in both, so an input within it sees at most the edge
 that the partition was timed with. By the earlier comparison T16 over P15 had
 75 inputs up to 5.8 ps over, the worst ``bc_data[133]`` at 77.5 ps, which the
 present one puts 25.6 ps under its 103.1 ps on P16, a partition whose timing
-ECO ends on P15's figures. On T18 over P17, flat timing at SS found no
+ECO ends on P15's figures. On T19 over P18, flat timing at SS found no
 partition input over these slews, and no other slew or capacitance violation
-(record P17 and T18).
+(record P18 and T19).
 
 Top floorplan
 -------------

@@ -120,10 +120,10 @@ clock pins of the four partitions (``u_part0/clk`` to ``u_part3/clk``) and the
 root of the top's own tree. It is built by ``flow/hpxl_top/htree.tcl`` before
 clock tree synthesis, and every position comes from the die, the rows and the
 partition clock pins, found by query. The table gives the stages in order from
-the pin, with the cells of record T18.
+the pin, with the cells of record T19.
 
 ===============  ================================  ==================================================  ===================
-stage            instances                         drives                                              cell (T18)
+stage            instances                         drives                                              cell (T19)
 ===============  ================================  ==================================================  ===================
 root             ``htree_root``                    ``htree_trunk_segment_1``                           BUFx24_ASAP7_75t_SL
 trunk repeaters  ``htree_trunk_1``, ``_2``         ``htree_trunk_segment_2``, ``htree_trunk``          BUFx24_ASAP7_75t_SL
@@ -137,7 +137,7 @@ top chain        ``htree_top_1`` to ``_4``         ``htree_top_chain_1`` to ``_3
 
 The root stands below the ``clk`` pin in the top row of the core, and the trunk
 runs down the die's centre line to the die centre in equal segments of at most
-60 um (``HTREE_SEGMENT``), 57.2 to 57.5 um on T18. The centre buffer drives the
+60 um (``HTREE_SEGMENT``), 57.2 to 57.5 um on T19. The centre buffer drives the
 spine net to the two row buffers, 85.1 um north and 85.3 um south of it, and
 each row buffer drives the two leaves of its row. A leaf stands at the end of
 the row's segment in the spine, beside the clock pin that it drives. The top's
@@ -209,10 +209,10 @@ gates' trees overflowed about 180 times over. T10 then had only 139.6 of the
 tree's 414.0 um on M6 and M7, with the trunk and spine on M5 and the rows on
 M4. On T11's clock tree, the rule routed globally without overflow, and
 detailed routing put the tree on these layers (record P11 and T12, clock
-layers trial), as it did on T18:
+layers trial), as it did on T19:
 
 =====  =========  ==========  =========
-layer  T10 (um)   trial (um)  T18 (um)
+layer  T10 (um)   trial (um)  T19 (um)
 =====  =========  ==========  =========
 M2     3.12       3.79        3.51
 M3     3.62       3.10        2.70
@@ -245,7 +245,7 @@ cannot be read. It is run in three places:
   leaf of ``u_part0`` is a hold buffer (HB1xp67), where it must fail on the
   spread.
 
-The figures of T18 come from the second of these.
+The figures of T19 come from the second of these.
 
 =========  ================  ========  ========  ========  ========
 tap        pin               SS early  SS late   FF early  FF late
@@ -457,7 +457,7 @@ and the routed wires. A partition pin's limit is the ``max_transition`` of the
 partition's slow view. The swap stays only where it lowers the net's worst
 slew and leaves hold at the driver's output at the 8 ps margin; a net left over
 is listed in the ECO's log. The swaps that follow keep a net's slew under 90%
-of its limit or no worse than before. On T18 the step took the drivers of the
+of its limit or no worse than before. On T19 the step took the drivers of the
 spine nets ``_0929_`` and ``_0936_`` (SDFHx1) from LVT to SLVT, which brought
 them from 103% and 101% to 91% and 88% of their limits, and left no pin over
 its limit.
