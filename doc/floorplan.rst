@@ -155,14 +155,19 @@ and the two share the limit of 595 ps, so the tree is kept short rather than at
 the plan's figure of about 400 ps. The LVT tree of the first routed pass took
 255 to 331 ps at SS (record P4).
 
-The register files' clock pins are taken off the net before the tree is built,
-because the tree builder would otherwise put them on a macro tree of their own,
-clocked well before the flops. Afterwards each register file gets a clock buffer
-beside its pins, fed from the net that feeds the nearest leaf buffer, so that
-its clock arrives at the level of the flops around it. Only leaves that reach
-``clk`` through buffers alone are used, because a leaf behind a lane's clock
-gate stops while the lane is idle. Hung on a leaf directly, a register file's
-two clock pins broke the clock slew limit in the first pass.
+Each register file port is clocked through a clock gate of its own (an
+ICGx8DC, sized for the port's 25 fF clock pin), which drives that pin alone.
+The gates' clock pins are taken off the net before the tree is built, because
+the tree builder would otherwise put the register files on a macro tree of
+their own, clocked well before the flops. Afterwards both gates of each
+register file are fed from the net that feeds the nearest leaf buffer, so that
+the gates stand at the level of the leaf buffers and the register file is
+clocked at the level of the flops around it. Only leaves that reach ``clk``
+through buffers alone are used, because a leaf behind a lane's clock gate
+stops while the lane is idle. In P19 the gates stood 1.3 to 5.7 um from their
+clock pins. Hung on a leaf directly, a register file's two clock pins broke
+the clock slew limit in the first pass (P4); until P18 a clock buffer beside
+each register file drove both.
 
 Timing repair
 -------------
