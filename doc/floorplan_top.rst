@@ -420,7 +420,7 @@ routed wires of T16 to T19, and resizing them on the routed database cost a
 second detailed route of the whole top. The routing stage therefore sizes
 drivers once more on its final global routes, after the stock repair and
 before detailed routing (``flow/hpxl_top/grt_resize.tcl``). The driver of
-every net with a pin over 55% of its limit (``HPXL_GRT_RESIZE_MARGIN``) takes
+every net with a pin over 75% of its limit (``HPXL_GRT_RESIZE_MARGIN``) takes
 the smallest stronger size of the same cell and threshold voltage that brings
 the net under that ceiling, a buffer already at its largest size has the
 farther half of its loads moved to a new buffer of its cell, and only the

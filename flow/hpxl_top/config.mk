@@ -96,12 +96,12 @@ export SKIP_REPORT_METRICS = 1
 # hour.
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
-# Drivers of nets over 55% of a pin's slew limit on the final global routes
-# take a stronger size before detailed routing (grt_resize.tcl). The routed
-# wires of T16 to T19 put 43 nets that repair had left under 70% on the
-# estimate over 85%, and 14 pins over their limits.
+# Drivers of nets over 75% of a pin's slew limit on the final global routes
+# take a stronger size before detailed routing (grt_resize.tcl). On the
+# routed wires of T16 to T19, 43 nets of the fanout buffers that the repair
+# inserts stood over 85% and 14 pins over their limits.
 export POST_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/grt_resize.tcl
-export HPXL_GRT_RESIZE_MARGIN = 45
+export HPXL_GRT_RESIZE_MARGIN = 25
 # the cells' default_max_transition; the partition's pins take theirs from its view
 export HPXL_ECO_SLEW_LIMIT = 320
 

@@ -77,12 +77,18 @@ set block [ord::get_db_block]
 set drivers [dict create]
 set splits {}
 set left 0
+set bands [dict create 0.55 0 0.7 0 0.85 0 1.0 0]
 foreach net [get_nets -hierarchical *] {
   set db_net [sta::sta_to_db_net $net]
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
     continue
   }
   set ratio [grt_ratio $net]
+  foreach band [dict keys $bands] {
+    if {$ratio > $band} {
+      dict incr bands $band
+    }
+  }
   if {$ratio <= $ceiling} {
     continue
   }
@@ -106,6 +112,7 @@ foreach net [get_nets -hierarchical *] {
       [get_full_name $net] [expr {$ratio * 100}] [[$driver getMaster] getName]]
   }
 }
+puts "hpxl grt resize: signal nets over 55%, 70%, 85% and 100% of a pin's limit: [join [dict values $bands] {, }]"
 puts [format "hpxl grt resize: ceiling %.0f%% of each pin's slew limit, %d drivers to resize, %d nets to split, %d left" \
   [expr {$ceiling * 100}] [dict size $drivers] [llength $splits] $left]
 
