@@ -69,6 +69,7 @@ foreach gate [$block getInsts] {
   set sinks {}
   set centres {}
   set spread_before 0.0
+  set offset_before 0.0
   foreach leaf $leaves {
     lassign $leaf net driver
     set xs {}
@@ -79,8 +80,11 @@ foreach gate [$block getInsts] {
       lappend xs $x
       lappend ys $y
     }
-    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-      [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lappend centres [list $cx $cy]
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set offset_before [expr {max($offset_before, abs($dx - $cx) + abs($dy - $cy))}]
     set spread_before [expr {max($spread_before, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   }
@@ -171,6 +175,6 @@ foreach gate [$block getInsts] {
       $dummy setPlacementStatus PLACED
     }
   }
-  puts [format "htree: %s, %d registers on %d leaves, widest leaf %.1f um before and %.1f um after, half-perimeter" \
-    [$root getName] [llength $sinks] $count [expr {$spread_before / $dbu}] [expr {$spread_after / $dbu}]]
+  puts [format "htree: %s, %d registers on %d leaves, widest %.1f um before and %.1f um after (half-perimeter), leaf buffer up to %.1f um from its registers' centre before" \
+    [$root getName] [llength $sinks] $count [expr {$spread_before / $dbu}] [expr {$spread_after / $dbu}] [expr {$offset_before / $dbu}]]
 }
