@@ -428,10 +428,14 @@ nets of the changed cells are routed globally again. A partition pin's limit is
 the ``max_transition`` of the partition's slow view. Flops and partition
 outputs are left as they are and listed.
 
-The routed database is then checked before the final report.
+The ceiling was set against the routed wires of the 1.0 rebuild. There the
+routed slew came out at a median of 0.85 times the global-route estimate and at
+most 1.33 times (nets of the aligner), 41 of the 42 nets over 85% as routed
+stood over 75% on the global routes, and no net under 75% there routed above
+87.4%. The routed database is then checked before the final report.
 ``flow/common/eco_resize.tcl`` extracts the routed wires and gives the driver
-of every net still over 85% of the slew limit the smallest stronger size that
-brings the net under that ceiling. Only when it changes a cell, or when
+of every net still over 90% of the slew limit (``HPXL_ECO_RESIZE_MARGIN``) the
+smallest stronger size that brings the net under that ceiling. Only when it changes a cell, or when
 detailed routing left a marker, does ``flow/common/eco_route.tcl`` apply the
 sizes to the database as it was routed, legalize the resized cells with every
 other cell locked, and route the whole level again from new guides. Routing
