@@ -420,7 +420,7 @@ routed wires of T16 to T19, and resizing them on the routed database cost a
 second detailed route of the whole top. The routing stage therefore sizes
 drivers once more on its final global routes, after the stock repair and
 before detailed routing (``flow/hpxl_top/grt_resize.tcl``). The driver of
-every net with a pin over 75% of its limit (``HPXL_GRT_RESIZE_MARGIN``) takes
+every net with a pin over 55% of its limit (``HPXL_GRT_RESIZE_MARGIN``) takes
 the smallest stronger size of the same cell and threshold voltage that brings
 the net under that ceiling, a buffer already at its largest size has the
 farther half of its loads moved to a new buffer of its cell, and only the
@@ -428,14 +428,15 @@ nets of the changed cells are routed globally again. A partition pin's limit is
 the ``max_transition`` of the partition's slow view. Flops and partition
 outputs are left as they are and listed.
 
-The ceiling was set against the routed wires of the 1.0 rebuild. There the
-routed slew came out at a median of 0.85 times the global-route estimate and at
-most 1.33 times (nets of the aligner), 41 of the 42 nets over 85% as routed
-stood over 75% on the global routes, and no net under 75% there routed above
-87.4%. The routed database is then checked before the final report.
-``flow/common/eco_resize.tcl`` extracts the routed wires and gives the driver
-of every net still over 90% of the slew limit (``HPXL_ECO_RESIZE_MARGIN``) the
-smallest stronger size that brings the net under that ceiling. Only when it changes a cell, or when
+The ceiling was checked against the routed wires of the 1.0 rebuild. There
+the routed slew came out at a median of 0.85 times the global-route estimate
+and at most 1.33 times (nets of the aligner), the repair at global route had
+left 41 of the 42 nets over 85% as routed over 75% on the estimate, and the
+last one stood at 68% there. The routed database is then checked before the
+final report. ``flow/common/eco_resize.tcl`` extracts the routed wires and
+gives the driver of every net still over 85% of the slew limit
+(``HPXL_ECO_RESIZE_MARGIN``) the smallest stronger size that brings the net
+under that ceiling. Only when it changes a cell, or when
 detailed routing left a marker, does ``flow/common/eco_route.tcl`` apply the
 sizes to the database as it was routed, legalize the resized cells with every
 other cell locked, and route the whole level again from new guides. Routing

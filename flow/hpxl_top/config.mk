@@ -96,24 +96,22 @@ export SKIP_REPORT_METRICS = 1
 # hour.
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
-# Drivers of nets over 75% of a pin's slew limit on the final global routes
+# Drivers of nets over 55% of a pin's slew limit on the final global routes
 # take a stronger size before detailed routing (grt_resize.tcl). On the
 # routed wires of T16 to T19, 43 nets of the fanout buffers that the repair
-# inserts stood over 85% and 14 pins over their limits. On the 1.0 rebuild,
-# 41 of the 42 nets over 85% as routed were over 75% on the global routes, and
-# no net under 75% there routed above 87.4%; the routed slew over the
-# estimate had a median of 0.85 and at most 1.33 (nets of the aligner).
+# inserts stood over 85% and 14 pins over their limits. On the 1.0 rebuild
+# the routed slew was at most 1.33 times the estimate (nets of the aligner),
+# and the one net over 85% as routed that stood under 75% on the estimate
+# stood at 68% there.
 export POST_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/grt_resize.tcl
-export HPXL_GRT_RESIZE_MARGIN = 25
+export HPXL_GRT_RESIZE_MARGIN = 45
 # the cells' default_max_transition; the partition's pins take theirs from its view
 export HPXL_ECO_SLEW_LIMIT = 320
 
 # slew eco
-# Drivers of nets still over 90% of a pin's slew limit on the extracted routed
-# wires take a stronger size, and the top is routed again. The ceiling leaves
-# room for the one net of the 1.0 rebuild that the global-route sizes miss
-# (87.4%), and the final report's slew step takes any pin over its limit.
-export HPXL_ECO_RESIZE_MARGIN = 10
+# Drivers of nets still over 85% of a pin's slew limit on the extracted routed
+# wires take a stronger size, and the top is routed again.
+export HPXL_ECO_RESIZE_MARGIN = 15
 
 # final report
 # The timing ECO of threshold-voltage swaps runs as in the partition, with its
