@@ -304,6 +304,14 @@ between M8 and M9 one of 0.114 um, because the default via arrays break the
 cut spacing rules on those layers. Every supply pin is checked on its net, and
 each net is checked for connection, when the grid has been built.
 
+The core grid's M5 pair nearest the spine's west edge straddles that edge, so
+the partitions' halo cuts it to stubs 6 to 10 um long in the north, middle and
+south channels, each with a column of vias down to the rails. Cells are kept
+out from under these stubs by placement blockages 0.54 um wider on each side.
+Up to T19 the first detailed route ended after 30 passes with one M3 spacing
+marker against the VSS stub at the spine's north-west mouth, where four of the
+top tree's BUFx12 leaf buffers sat under it.
+
 The partitions' grid stops 5 um short of each partition's spine edge, because
 the spine's routing spills over those edges. With its straps up to the edge,
 global routing overflowed at the north end of the spine and did not converge
