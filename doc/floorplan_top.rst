@@ -304,6 +304,14 @@ between M8 and M9 one of 0.114 um, because the default via arrays break the
 cut spacing rules on those layers. Every supply pin is checked on its net, and
 each net is checked for connection, when the grid has been built.
 
+The core grid's M5 pair nearest the spine's west edge straddles that edge, so
+the partitions' halo cuts it to stubs 6 to 10 um long in the north, middle and
+south channels, each with a column of vias down to the rails. Cells are kept
+out from under these stubs by placement blockages 0.54 um wider on each side.
+Up to T19 the first detailed route ended after 30 passes with one M3 spacing
+marker against the VSS stub at the spine's north-west mouth, where four of the
+top tree's BUFx12 leaf buffers sat under it.
+
 The partitions' grid stops 5 um short of each partition's spine edge, because
 the spine's routing spills over those edges. With its straps up to the edge,
 global routing overflowed at the north end of the spine and did not converge
@@ -428,10 +436,15 @@ nets of the changed cells are routed globally again. A partition pin's limit is
 the ``max_transition`` of the partition's slow view. Flops and partition
 outputs are left as they are and listed.
 
-The routed database is then checked before the final report.
-``flow/common/eco_resize.tcl`` extracts the routed wires and gives the driver
-of every net still over 85% of the slew limit the smallest stronger size that
-brings the net under that ceiling. Only when it changes a cell, or when
+The ceiling was checked against the routed wires of the 1.0 rebuild. There
+the routed slew came out at a median of 0.85 times the global-route estimate
+and at most 1.33 times (nets of the aligner), the repair at global route had
+left 41 of the 42 nets over 85% as routed over 75% on the estimate, and the
+last one stood at 68% there. The routed database is then checked before the
+final report. ``flow/common/eco_resize.tcl`` extracts the routed wires and
+gives the driver of every net still over 85% of the slew limit
+(``HPXL_ECO_RESIZE_MARGIN``) the smallest stronger size that brings the net
+under that ceiling. Only when it changes a cell, or when
 detailed routing left a marker, does ``flow/common/eco_route.tcl`` apply the
 sizes to the database as it was routed, legalize the resized cells with every
 other cell locked, and route the whole level again from new guides. Routing

@@ -97,9 +97,12 @@ export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/route_pre.tcl
 # Drivers of nets over 55% of a pin's slew limit on the final global routes
-# take a stronger size before detailed routing (grt_resize.tcl). The routed
-# wires of T16 to T19 put 43 nets that repair had left under 70% on the
-# estimate over 85%, and 14 pins over their limits.
+# take a stronger size before detailed routing (grt_resize.tcl). On the
+# routed wires of T16 to T19, 43 nets of the fanout buffers that the repair
+# inserts stood over 85% and 14 pins over their limits. On the 1.0 rebuild
+# the routed slew was at most 1.33 times the estimate (nets of the aligner),
+# and the one net over 85% as routed that stood under 75% on the estimate
+# stood at 68% there.
 export POST_GLOBAL_ROUTE_TCL = $(HPXL_FLOW)/grt_resize.tcl
 export HPXL_GRT_RESIZE_MARGIN = 45
 # the cells' default_max_transition; the partition's pins take theirs from its view
