@@ -461,6 +461,43 @@ the expander's five configuration gates in 1.0%. In P18, 1,391 of the
 partition's 6,225 flops are behind a gate (22.3%); no register file clock pin
 is.
 
+Where the top's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top counts each partition copy at its own run's power, so four partitions
+are 97% of it. Release 1.0 (T19: 330.09 mW, of which 4 x 80.27 mW for the
+partitions and 9.03 mW for the top's own cells) and the top over P19 (run T20),
+in mW:
+
+=============================================  =======
+sign-off group or unit, T20                    mW
+=============================================  =======
+four partitions at P19's 51.92                 207.66
+clock network (the top's own)                  4.51
+sequential                                     3.80
+combinational                                  0.52
+total (leakage 0.06 of it)                     216.50
+=============================================  =======
+
+==========================  =======  =========================================
+unit, T20                   mW       flops behind a gate
+==========================  =======  =========================================
+spine                       1.64
+ring                        0.85
+steer                       0.77
+align                       0.66
+APB                         0.03     556 of the top's 3,337 flops, behind
+                                     four gates open in 0.1% to 1.0% of the
+                                     workload's cycles
+H-tree buffers              0.22
+clock tree below the taps   4.30
+port, repair, hold buffers  0.37
+==========================  =======  =========================================
+
+The top's own cells take 8.8 mW, 4% of its power; the clock tree below the taps
+is half of that, and the spine's retiming registers, which move the broadcast
+and the quad streams in every cycle, the largest unit.
+
 Measures
 ~~~~~~~~
 
@@ -472,7 +509,11 @@ than P18 (80.27 to 51.92 mW, 35%), with the function, the period and the
 bench's throughput unchanged. As every register file figure, this rests on the
 kit's typical-only view and is an estimate.
 
-Not taken: gating the lanes further saves nothing in the workload, since their
+At the top, T20 gives 216.50 mW against T19's 330.09 (34% less): four times
+the partition's saving, and 0.2 mW less in the top's own cells.
+
+Not taken: gating the top's registers, whose cells all together take 4% of the
+top's power; gating the lanes further saves nothing in the workload, since their
 gates are open in 97% of cycles; the launch banks are accessed in 97% of cycles.
 The largest group left is the clock tree (11.0 mW), then the ungated flops of
 the queue, launch, planes and scoreboard, which load under enables.

@@ -55,6 +55,8 @@ T18   hpxl_top   GDS, sign-off FAIL  +30.9      0           +1.3  0         0   
                  (j)
 P18   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0    7,391       ``p18_t19_make_signoff.rst``
 T19   hpxl_top   GDS, SIGNOFF PASS   +30.9      0           +1.3  0         0    3,143       ``p18_t19_make_signoff.rst``
+P19   hpxl_part  GDS, sign-off (k)   +0.5       0           +6.5  0         0    7,400       ``p19_t20_port_gates.rst``
+T20   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0    3,216       ``p19_t20_port_gates.rst``
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -89,3 +91,8 @@ parasitics. The run has no final report.
 (j) Every sign-off group passed. The verdict failed on a pending row for a
 miss that T18 no longer has. ``signoff run --release`` at commit 2606fe2, which
 removes that row, gave SIGNOFF PASS on the same database.
+
+(k) Every sign-off check passed except the comparison with release 1.0's
+recorded figures, which this change moves (power above all), and at the top
+the partition's verdict for that reason and a mutant run that the tool could
+not start; run apart, the top's mutants passed.

@@ -14,7 +14,7 @@ database after 3 hours 22 minutes, and the top's sign-off ended after 3 hours
 The command ended with ``make signoff: every step passed``. Both levels gave
 SIGNOFF PASS, and every project check after sign-off passed. On the same
 databases, ``signoff run --release`` at 9b7e6e9 gave SIGNOFF PASS at both
-levels. Release 1.0 is tagged on this commit.
+levels. Release 1.0 is this commit (README, section Releases).
 
 Sign-off
 --------
