@@ -96,9 +96,11 @@ module hpxl_part
   part_inq u_inq (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .qd_valid     (qd_valid),
     .qd_data      (qd_data),
     .pop          (pop),
+    .plane_ready  (plane_ready),
     .drained      (drained),
     .head_valid   (head_valid),
     .head_data    (head_data),
