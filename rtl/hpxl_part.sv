@@ -113,6 +113,7 @@ module hpxl_part
   part_sb u_sb (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_kind     (head_data[QD_KIND_LSB +: 2]),
     .head_qx       (head_data[QUAD_QX_LSB +: POS_W]),
