@@ -381,7 +381,13 @@ enabled by that port's enable, so that a port is clocked only in the cycles that
 write or read it; ``scan_en`` holds these gates open too. A port that is not
 enabled holds its data, as the register file does on a clock edge with its
 enable low, so the gates change no value that the design reads (section Power
-gives their reason). Scan mode shifts both clocks
+gives their reason). Register groups that load in few cycles are clocked only
+when they load, each behind an ``hpxl_cg`` enabled by the condition under which
+it loads: the queue's input register, each entry and the head register, each
+scoreboard entry, the plane store's broadcast, entry, next-quad and buffer
+registers, the expander's quad fields and header staging, and the launch unit's
+wave records and header beat entries. A gated register keeps its value while
+its gate is closed, as the enabled register did. Scan mode shifts both clocks
 at 10 ns. Chains are separate per clock domain, at most 1,000 flops each; each
 partition has eight chains and the top eight of its own.
 
@@ -512,11 +518,22 @@ kit's typical-only view and is an estimate.
 At the top, T20 gives 216.50 mW against T19's 330.09 (34% less): four times
 the partition's saving, and 0.2 mW less in the top's own cells.
 
+After P19 the largest groups left are the launch banks, the clock tree (11.0
+mW) and the flops of the queue, launch, planes and scoreboard, none of which was
+behind a gate although their registers load under enables, most of them in a
+tenth of the cycles or fewer. A second measure puts 3,210 of those flops behind
+60 gates (section Clocks and test); in the workload about 120 of them take a
+clock edge in an average cycle where all did before. Its saving, estimated at 5
+to 7 mW from the flops' clock pins and the leaf buffers behind the gates, has
+not been measured: P19 and T20 were built before it.
+
 Not taken: gating the top's registers, whose cells all together take 4% of the
 top's power; gating the lanes further saves nothing in the workload, since their
-gates are open in 97% of cycles; the launch banks are accessed in 97% of cycles.
-The largest group left is the clock tree (11.0 mW), then the ungated flops of
-the queue, launch, planes and scoreboard, which load under enables.
+gates are open in 97% of cycles; the launch banks are accessed in 97% of
+cycles. The plane store's written mask (64 flops with a reset) stays ungated,
+since no bench run would tell a gated mask that lost its reset from one that
+kept it, and the expander's wave record waits on the wave-close decision, which
+settles too late for a gate's enable.
 
 Pipeline and latency
 --------------------
