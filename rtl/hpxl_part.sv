@@ -96,11 +96,9 @@ module hpxl_part
   part_inq u_inq (
     .clk          (clk),
     .rst_n        (reset_n),
-    .scan_en      (scan_en),
     .qd_valid     (qd_valid),
     .qd_data      (qd_data),
     .pop          (pop),
-    .plane_ready  (plane_ready),
     .drained      (drained),
     .head_valid   (head_valid),
     .head_data    (head_data),
@@ -113,7 +111,6 @@ module hpxl_part
   part_sb u_sb (
     .clk           (clk),
     .rst_n         (reset_n),
-    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_kind     (head_data[QD_KIND_LSB +: 2]),
     .head_qx       (head_data[QUAD_QX_LSB +: POS_W]),

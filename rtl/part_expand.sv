@@ -68,7 +68,6 @@ module part_expand
   logic                    quad_pixel;
   logic                    quad_buffer;
   logic                    quad_resume;
-  logic                    quad_clk;
 
   logic [5:0]              fill;
   logic [5:0]              room;
@@ -83,8 +82,6 @@ module part_expand
   logic                    announced;
   logic [7:0]              quiet;
   logic [4:0]              header_ptr;
-  logic                    header_load;
-  logic                    header_clk;
 
   logic [COV_W-1:0]        quad_rest [LANES+1];
   logic [COV_W-1:0]        next_rest [LANES+1];
@@ -283,7 +280,6 @@ module part_expand
 
   // header entry of a quad's part in the wave
   assign quad_part = quad_valid && quad_resume;
-  assign header_load = take || quad_part;
 
   always_comb begin
     entry = '0;
@@ -312,22 +308,17 @@ module part_expand
       header_ptr <= '0;
     end
     else begin
-      header_valid <= header_load;
-      if (header_load)
+      header_valid <= take || quad_part;
+      if (take || quad_part)
         header_ptr <= header_ptr + 1'b1;
     end
   end
 
-  hpxl_cg u_cg_header (
-    .clk     (clk),
-    .en      (header_load),
-    .test_en (scan_en),
-    .gclk    (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    header_addr <= header_ptr;
-    header_data <= entry;
+  always_ff @(posedge clk) begin
+    if (take || quad_part) begin
+      header_addr <= header_ptr;
+      header_data <= entry;
+    end
   end
 
   // wave record, sent at the close or, with forced launch, as the quad starts
@@ -437,6 +428,14 @@ module part_expand
     if (take) begin
       quad_items <= next_rest[0];
       quad_rank <= 5'(next_take);
+      quad_centres <= next_centres;
+      quad_rows <= next_rows;
+      quad_qx <= next_qx;
+      quad_qy <= next_qy;
+      quad_id <= next_id;
+      quad_rate <= next_rate;
+      quad_pixel <= next_pixel;
+      quad_buffer <= next_buffer;
       for (int k = 1; k <= LANES; k++)
         if (next_take == 2'(k))
           quad_items <= next_rest[k];
@@ -447,25 +446,6 @@ module part_expand
         if (quad_take == 2'(k))
           quad_items <= quad_rest[k];
     end
-  end
-
-  // fields that are fixed for the whole quad
-  hpxl_cg u_cg_quad (
-    .clk     (clk),
-    .en      (take),
-    .test_en (scan_en),
-    .gclk    (quad_clk)
-  );
-
-  always_ff @(posedge quad_clk) begin
-    quad_centres <= next_centres;
-    quad_rows <= next_rows;
-    quad_qx <= next_qx;
-    quad_qy <= next_qy;
-    quad_id <= next_id;
-    quad_rate <= next_rate;
-    quad_pixel <= next_pixel;
-    quad_buffer <= next_buffer;
   end
 
   assign busy = quad_valid;

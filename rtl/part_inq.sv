@@ -3,11 +3,9 @@ module part_inq
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              qd_valid,
   input  logic [QD_W-1:0]   qd_data,
   input  logic              pop,
-  input  logic              plane_ready,
   input  logic              drained,
   output logic              head_valid,
   output logic [QD_W-1:0]   head_data,
@@ -24,7 +22,6 @@ module part_inq
   localparam int COUNTED_W = COV_W + 8;
 
   logic               in_valid;
-  logic               in_clk;
   logic [QD_W-1:0]    in_data;
   logic [COV_W-1:0]   coverage;
   logic [1:0]         frequency;
@@ -37,8 +34,6 @@ module part_inq
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] count;
   logic               head_free;
-  logic               head_open;
-  logic               head_clk;
   logic               from_behind;
   logic               to_behind;
   logic [COUNT_W-1:0] owed;
@@ -61,15 +56,9 @@ module part_inq
       in_valid <= qd_valid;
   end
 
-  hpxl_cg u_cg_in (
-    .clk     (clk),
-    .en      (qd_valid),
-    .test_en (scan_en),
-    .gclk    (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
-    in_data <= qd_data;
+  always_ff @(posedge clk) begin
+    if (qd_valid)
+      in_data <= qd_data;
   end
 
   // pixel mask and bank rows of a quad
@@ -94,26 +83,10 @@ module part_inq
 
   // Every arrival is written at the write pointer, which always names a free
   // entry, and only the pointer waits for the pop. That keeps the scoreboard's
-  // pop out of the entries' clock gates.
-  for (genvar e = 0; e < BEHIND; e++) begin : g_entry
-    logic               load;
-    logic               entry_clk;
-    logic [ENTRY_W-1:0] word;
-
-    assign load = in_valid && write_ptr == PTR_W'(e);
-
-    hpxl_cg u_cg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= arriving;
-    end
-
-    assign entry[e] = word;
+  // pop out of the entries' write enables.
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      entry[write_ptr] <= arriving;
   end
 
   always_ff @(posedge clk) begin
@@ -133,20 +106,7 @@ module part_inq
     end
   end
 
-  // A pop needs the plane read's ready or a configuration entry at the head,
-  // so the head register's gate opens only then. The pop itself passes the
-  // scoreboard lookup and is too late for the gate, so it still selects the
-  // load below.
-  assign head_open = (count != '0 || in_valid) && (!head_valid || plane_ready || head_data[QD_KIND_LSB + 1]);
-
-  hpxl_cg u_cg_head (
-    .clk     (clk),
-    .en      (head_open),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (from_behind)
       {head_rows, head_pixels, head_data} <= entry[read_ptr];
     else if (head_free && in_valid)

@@ -142,35 +142,14 @@ module part_launch
     return 6'((samples + LANE_COUNT - 6'd1) / LANE_COUNT);
   endfunction
 
-  // records, each on its own gated clock
-  for (genvar r = 0; r < RECORDS; r++) begin : g_record
-    logic       load;
-    logic       record_clk;
-    logic [5:0] samples;
-    logic [4:0] entries;
-    logic [4:0] quads;
-    logic [7:0] rows;
-
-    assign load = record_valid && record_put[RECORD_PTR_W-2:0] == (RECORD_PTR_W-1)'(r);
-
-    hpxl_cg u_cg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (record_clk)
-    );
-
-    always_ff @(posedge record_clk) begin
-      samples <= record_samples;
-      entries <= record_entries;
-      quads <= record_quads;
-      rows <= record_rows;
+  // records
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      kept_samples[record_put[RECORD_PTR_W-2:0]] <= record_samples;
+      kept_entries[record_put[RECORD_PTR_W-2:0]] <= record_entries;
+      kept_quads[record_put[RECORD_PTR_W-2:0]] <= record_quads;
+      kept_rows[record_put[RECORD_PTR_W-2:0]] <= record_rows;
     end
-
-    assign kept_samples[r] = samples;
-    assign kept_entries[r] = entries;
-    assign kept_quads[r] = quads;
-    assign kept_rows[r] = rows;
   end
 
   always_ff @(posedge clk) begin
@@ -438,31 +417,11 @@ module part_launch
         head_asked <= head_asked + 1'b1;
         head_left <= head_left - 1'b1;
       end
-      if (head_pending)
+      if (head_pending) begin
+        head_entry[head_got[1:0]] <= head_rdata;
         head_got <= head_got + 1'b1;
+      end
     end
-  end
-
-  // header entries of the next beat, each on its own gated clock
-  for (genvar e = 0; e < BEAT_ENTRIES; e++) begin : g_head_entry
-    logic             load;
-    logic             entry_clk;
-    logic [HDR_W-1:0] word;
-
-    assign load = !head_activate && !header_emit && head_pending && head_got[1:0] == 2'(e);
-
-    hpxl_cg u_cg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      word <= head_rdata;
-    end
-
-    assign head_entry[e] = word;
   end
 
   always_comb begin

@@ -31,7 +31,6 @@ module part_planes
 );
 
   logic                  write_valid;
-  logic                  write_clk;
   logic [BC_W-1:0]       write_data;
   logic [SLOT_W-1:0]     write_slot;
   logic [SLOTS-1:0]      written;
@@ -45,7 +44,6 @@ module part_planes
   logic [5:0]            entry_rows;
   logic [SLOT_W-1:0]     entry_slot;
   logic                  entry_written;
-  logic                  entry_clk;
   logic [SLOT_W-1:0]     issue_slot;
   logic [COV_W-1:0]      coverage;
   logic [1:0]            rate;
@@ -54,7 +52,6 @@ module part_planes
   logic [COV_W-1:0]      items;
   logic [3:0]            centres;
   logic                  next_free;
-  logic                  next_clk;
   logic                  entry_go;
   logic                  read_enable;
   logic                  read_done;
@@ -68,15 +65,9 @@ module part_planes
       write_valid <= bc_valid;
   end
 
-  hpxl_cg u_cg_write (
-    .clk     (clk),
-    .en      (bc_valid),
-    .test_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_data <= bc_data;
+  always_ff @(posedge clk) begin
+    if (bc_valid)
+      write_data <= bc_data;
   end
 
   assign write_slot = write_data[BC_ID_LSB +: SLOT_W];
@@ -104,7 +95,7 @@ module part_planes
   assign issue_slot = issue_data[QUAD_ID_LSB +: SLOT_W];
 
   // the entry registers load whenever the stage is free, which keeps the
-  // issue decision off their clock gate, and only the valid bit waits for it
+  // issue decision off their enables, and only the valid bit waits for it
   always_ff @(posedge clk) begin
     if (ready)
       entry_written <= written[issue_slot] || (write_valid && write_slot == issue_slot);
@@ -112,17 +103,12 @@ module part_planes
       entry_written <= entry_written || (write_valid && write_slot == entry_slot);
   end
 
-  hpxl_cg u_cg_entry (
-    .clk     (clk),
-    .en      (ready),
-    .test_en (scan_en),
-    .gclk    (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
-    entry_close <= issue_data[QD_KIND_LSB +: 2] == KIND_CLOSE;
-    entry_data <= issue_data[QUAD_W-1:0];
-    entry_rows <= issue_rows;
+  always_ff @(posedge clk) begin
+    if (ready) begin
+      entry_close <= issue_data[QD_KIND_LSB +: 2] == KIND_CLOSE;
+      entry_data <= issue_data[QUAD_W-1:0];
+      entry_rows <= issue_rows;
+    end
   end
 
   // a marker clears the written bit and releases its slot
@@ -240,23 +226,18 @@ module part_planes
       next_valid <= 1'b0;
   end
 
-  hpxl_cg u_cg_next (
-    .clk     (clk),
-    .en      (next_free),
-    .test_en (scan_en),
-    .gclk    (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    next_items <= items;
-    next_centres <= centres;
-    next_samples <= samples;
-    next_rows <= entry_rows;
-    next_qx <= entry_data[QUAD_QX_LSB +: POS_W];
-    next_qy <= entry_data[QUAD_QY_LSB +: POS_W];
-    next_id <= entry_data[QUAD_ID_LSB +: ID_W];
-    next_rate <= rate;
-    next_pixel <= frequency != FREQ_SAMPLE;
+  always_ff @(posedge clk) begin
+    if (next_free) begin
+      next_items <= items;
+      next_centres <= centres;
+      next_samples <= samples;
+      next_rows <= entry_rows;
+      next_qx <= entry_data[QUAD_QX_LSB +: POS_W];
+      next_qy <= entry_data[QUAD_QY_LSB +: POS_W];
+      next_id <= entry_data[QUAD_ID_LSB +: ID_W];
+      next_rate <= rate;
+      next_pixel <= frequency != FREQ_SAMPLE;
+    end
   end
 
   // plane registers, one per quad in the expander, loaded in the cycle after
@@ -280,28 +261,11 @@ module part_planes
       next_buffer <= fill_buffer;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic               load;
-    logic               buffer_clk;
-    logic [PLANE_W-1:0] plane_i;
-    logic [PLANE_W-1:0] plane_j;
-
-    assign load = read_done && next_buffer == 1'(b);
-
-    hpxl_cg u_cg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (buffer_clk)
-    );
-
-    always_ff @(posedge buffer_clk) begin
-      plane_i <= read_data[BC_I_LSB +: PLANE_W];
-      plane_j <= read_data[BC_J_LSB +: PLANE_W];
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      buffer_i[next_buffer] <= read_data[BC_I_LSB +: PLANE_W];
+      buffer_j[next_buffer] <= read_data[BC_J_LSB +: PLANE_W];
     end
-
-    assign buffer_i[b] = plane_i;
-    assign buffer_j[b] = plane_j;
   end
 
 `ifndef SYNTHESIS

@@ -3,7 +3,6 @@ module part_sb
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              head_valid,
   input  logic [1:0]        head_kind,
   input  logic [POS_W-1:0]  head_qx,
@@ -124,31 +123,12 @@ module part_sb
 
   // the free entry at the tail takes the head's fields every cycle, and only
   // its valid bit waits for the issue decision
-  for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_entry
-    logic             load;
-    logic             entry_clk;
-    logic [POS_W-1:0] qx;
-    logic [POS_W-1:0] qy;
-    logic [3:0]       pixels;
-
-    assign load = !full && newest == PTR_W'(e);
-
-    hpxl_cg u_cg (
-      .clk     (clk),
-      .en      (load),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      qx <= head_qx;
-      qy <= head_qy;
-      pixels <= head_pixels;
+  always_ff @(posedge clk) begin
+    if (!full) begin
+      entry_qx[newest] <= head_qx;
+      entry_qy[newest] <= head_qy;
+      entry_pixels[newest] <= head_pixels;
     end
-
-    assign entry_qx[e] = qx;
-    assign entry_qy[e] = qy;
-    assign entry_pixels[e] = pixels;
   end
 
   assign empty = count == '0;
