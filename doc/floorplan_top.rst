@@ -147,13 +147,13 @@ tap. Every cell and net of the tree is fixed and marked dont_touch.
 
 Each stage is sized, leaves first, to the smallest SLVT buffer whose loads see
 at most 30 ps of slew at SS (``HTREE_SLEW``) on placement estimates, which keeps
-the H-tree's delay low for the shared insertion budget. On T18 the leaves and
-the row buffers met it (25.1 to 26.8 ps). The trunk stages and the centre took
+the H-tree's delay low for the shared insertion budget. On T20 the leaves and
+the row buffers met it (23.4 to 26.8 ps). The trunk stages and the centre took
 the largest size in ``HTREE_BUFFERS`` and stayed above it, at 37.5 to 38.4 ps on
 the trunk and 63.6 ps on the spine. The length of the top's chain (one to five
 buffers) and then the size of each of its buffers are chosen for the least
-spread of the five tap arrivals at SS and FF. On T18 four BUFx4 buffers gave
-3.4 ps. ``clock_tree_synthesis -clk_nets`` then builds only below the top's
+spread of the five tap arrivals at SS and FF. On T20 four BUFx4 buffers gave
+2.9 ps. ``clock_tree_synthesis -clk_nets`` then builds only below the top's
 tap, the APB clock and the clock gates' outputs.
 
 The tree builder clusters registers under leaf buffers only in a tree of 200
@@ -175,10 +175,10 @@ this took the widest leaf of the transfer register's tree from 74 to 15 um
 After the tree is built, delay buffers go one at a time between the top's tap
 and the root of its own tree until the mean insertion of the top's registers
 below the tap is nearest to the partition's, read from the clock tree path arcs
-of the partition's slow view at the slew of its clk pin. On T18 no buffer was
-needed, with the top's insertion at 221.3 ps against the partition's 222.1 ps
-at SS, so the top's tap is the input of ``htree_top_root``, the root buffer of
-the top's tree.
+of the partition's slow view at the slew of its clk pin. On T20 one buffer
+took the top's insertion from 221.5 ps to 239.6 ps against the partition's
+234.8 ps at SS, so the top's tap is that buffer's input, ahead of
+``htree_top_root``, the root buffer of the top's tree.
 
 Tap balance on the routed wires
 """""""""""""""""""""""""""""""
@@ -189,10 +189,9 @@ delay is mostly cell, move apart, so the final stage balances the taps once
 more (``flow/hpxl_top/eco_taps.tcl``). Groups of the tree's buffers (the four
 leaves, the two leaves of one row, the two row buffers, one row buffer, each
 buffer of the top's chain) take the next slower threshold voltage, one group
-at a time, while that narrows the widest spread at SS and FF. On T18 the spread
-went from 20.4 ps to 3.8 ps. Both row buffers moved from SLVT to LVT and the
-south one on to RVT, and the leaves of ``u_part0`` and ``u_part1`` moved from
-SLVT to LVT.
+at a time, while that narrows the widest spread at SS and FF. On T20 the spread
+went from 20.3 ps to 4.3 ps. Both row buffers moved from SLVT to LVT and the
+south one on to RVT.
 
 Layers
 """"""

@@ -381,13 +381,7 @@ enabled by that port's enable, so that a port is clocked only in the cycles that
 write or read it; ``scan_en`` holds these gates open too. A port that is not
 enabled holds its data, as the register file does on a clock edge with its
 enable low, so the gates change no value that the design reads (section Power
-gives their reason). Register groups that load in few cycles are clocked only
-when they load, each behind an ``hpxl_cg`` enabled by the condition under which
-it loads: the queue's input register, each entry and the head register, each
-scoreboard entry, the plane store's broadcast, entry, next-quad and buffer
-registers, the expander's quad fields and header staging, and the launch unit's
-wave records and header beat entries. A gated register keeps its value while
-its gate is closed, as the enabled register did. Scan mode shifts both clocks
+gives their reason). Scan mode shifts both clocks
 at 10 ns. Chains are separate per clock domain, at most 1,000 flops each; each
 partition has eight chains and the top eight of its own.
 
@@ -471,34 +465,34 @@ Where the top's power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top counts each partition copy at its own run's power, so four partitions
-are 97% of it. Release 1.0 (T19: 330.09 mW, of which 4 x 80.27 mW for the
-partitions and 9.03 mW for the top's own cells) and the top over P19 (run T20),
-in mW:
+are 97% of it. Release 1.0 (run T19; the units from its database as rebuilt at
+commit 42bffc7, whose sign-off power is T19's 330.09 mW) and the top over P19
+(run T20), in mW:
 
-=============================================  =======
-sign-off group or unit, T20                    mW
-=============================================  =======
-four partitions at P19's 51.92                 207.66
-clock network (the top's own)                  4.51
-sequential                                     3.80
-combinational                                  0.52
-total (leakage 0.06 of it)                     216.50
-=============================================  =======
+=============================================  =======  =======
+sign-off group                                 T19      T20
+=============================================  =======  =======
+four partitions at their own runs' power       321.06   207.66
+clock network (the top's own)                  4.70     4.51
+sequential                                     3.80     3.80
+combinational                                  0.52     0.52
+total (leakage 0.05 and 0.06 of it)            330.09   216.50
+=============================================  =======  =======
 
-==========================  =======  =========================================
-unit, T20                   mW       flops behind a gate
-==========================  =======  =========================================
-spine                       1.64
-ring                        0.85
-steer                       0.77
-align                       0.66
-APB                         0.03     556 of the top's 3,337 flops, behind
-                                     four gates open in 0.1% to 1.0% of the
-                                     workload's cycles
-H-tree buffers              0.22
-clock tree below the taps   4.30
-port, repair, hold buffers  0.37
-==========================  =======  =========================================
+==========================  =======  =======  ================================
+unit                        T19      T20      flops behind a gate
+==========================  =======  =======  ================================
+spine                       1.65     1.64
+ring                        0.85     0.85
+steer                       0.77     0.77
+align                       0.66     0.66
+APB                         0.03     0.03     556 of the top's 3,337 flops,
+                                              behind four gates open in 0.1%
+                                              to 1.0% of the workload's cycles
+H-tree buffers              0.21     0.22
+clock tree below the taps   4.50     4.30
+port, repair, hold buffers  0.37     0.37
+==========================  =======  =======  ================================
 
 The top's own cells take 8.8 mW, 4% of its power; the clock tree below the taps
 is half of that, and the spine's retiming registers, which move the broadcast
@@ -519,21 +513,20 @@ At the top, T20 gives 216.50 mW against T19's 330.09 (34% less): four times
 the partition's saving, and 0.2 mW less in the top's own cells.
 
 After P19 the largest groups left are the launch banks, the clock tree (11.0
-mW) and the flops of the queue, launch, planes and scoreboard, none of which was
+mW) and the flops of the queue, launch, planes and scoreboard, none of which is
 behind a gate although their registers load under enables, most of them in a
-tenth of the cycles or fewer. A second measure puts 3,210 of those flops behind
-60 gates (section Clocks and test); in the workload about 120 of them take a
-clock edge in an average cycle where all did before. Its saving, estimated at 5
-to 7 mW from the flops' clock pins and the leaf buffers behind the gates, has
-not been measured: P19 and T20 were built before it.
+tenth of the cycles or fewer. Gating 3,210 of those flops behind 60 gates was
+built once (run P20): it took the partition from 51.92 to 42.80 mW, 4.98 mW of
+it in the clock tree, but removed the multiplexer that held each gated
+register's value, so the synthesized cells shrank by 10% and the outline sized
+at 53% utilization fell under the frozen outline of 16,745 to 17,085 um2. At
+the frozen outline the utilization would be about 49%, so the measure was taken
+out again.
 
-Not taken: gating the top's registers, whose cells all together take 4% of the
-top's power; gating the lanes further saves nothing in the workload, since their
-gates are open in 97% of cycles; the launch banks are accessed in 97% of
-cycles. The plane store's written mask (64 flops with a reset) stays ungated,
-since no bench run would tell a gated mask that lost its reset from one that
-kept it, and the expander's wave record waits on the wave-close decision, which
-settles too late for a gate's enable.
+Gating the top's registers was not taken, since the top's cells together take
+4% of its power. Gating the lanes further would save nothing in the workload,
+because their gates are open in 97% of cycles, and the launch banks are
+accessed in 97% of cycles.
 
 Pipeline and latency
 --------------------

@@ -237,12 +237,6 @@ and the header table. In a simulation without delays the port therefore gives
 the same values as on the rising edge, and only the layout's timing tells the
 two apart.
 
-One more holds open the clock gate of the last of the four header entries that
-the launch unit gathers for a header beat. That entry is always the last one
-read from the header table, and the table's read data hold it until the beat is
-sent, since no other read comes between; loading it in every cycle leaves the
-same value in it when the beat leaves.
-
 Gate-level checks
 -----------------
 

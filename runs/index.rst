@@ -57,6 +57,9 @@ P18   hpxl_part  GDS, SIGNOFF PASS   +0.6       0           +5.7  0         0   
 T19   hpxl_top   GDS, SIGNOFF PASS   +30.9      0           +1.3  0         0    3,143       ``p18_t19_make_signoff.rst``
 P19   hpxl_part  GDS, sign-off (k)   +0.5       0           +6.5  0         0    7,400       ``p19_t20_port_gates.rst``
 T20   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0    3,216       ``p19_t20_port_gates.rst``
+P20   hpxl_part  GDS, sign-off FAIL  +0.8       0           +5.5  0         0    7,091       ``p20_register_gates.rst``
+T21   hpxl_top   global placement                                                not kept    ``p20_register_gates.rst``
+                 fails
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
