@@ -60,6 +60,7 @@ T20   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0   
 P20   hpxl_part  GDS, sign-off FAIL  +0.8       0           +5.5  0         0    7,091       ``p20_register_gates.rst``
 T21   hpxl_top   global placement                                                not kept    ``p20_register_gates.rst``
                  fails
+T22   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0    3,216       ``t22_top_rebuild.rst``
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -97,5 +98,5 @@ removes that row, gave SIGNOFF PASS on the same database.
 
 (k) Every sign-off check passed except the comparison with release 1.0's
 recorded figures, which this change moves (power above all), and at the top
-the partition's verdict for that reason and a mutant run that the tool could
-not start; run apart, the top's mutants passed.
+the partition's verdict for that reason. T20's mutant run could not be started
+by the tool and passed when run apart; T22's passed in the run.
