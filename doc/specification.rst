@@ -333,7 +333,10 @@ Configuration
 Software writes the APB registers and then ``COMMIT``. The commit copies the
 register file into committed holding registers in the APB domain, and sends them
 to the clk domain by a four-phase request and acknowledge over ``hpxl_sync``
-synchronizers. The data are held while the request is up. The clk side sends the
+synchronizers. The data are held while the request is up. The clk side takes a
+request only while the APB domain is out of reset, which it learns from the APB
+domain's synchronized reset passed through one more ``hpxl_sync``, because the
+request flop keeps its power-up value while ``apb_pclk`` is stopped. The clk side sends the
 sample table and launch settings down every partition's quad stream as
 configuration entries, so each takes effect between two quads, in order. The tile
 size is applied at the top, as described above. The acknowledge also carries the

@@ -69,6 +69,7 @@ module hpxl_apb
   logic                  acknowledge_sync;
   logic                  refresh;
   logic                  refresh_sync;
+  logic                  apb_running;
   logic                  capture;
 
   logic                  regs_clk;
@@ -235,9 +236,19 @@ module hpxl_apb
     .q     (refresh_sync)
   );
 
+  // request has a synchronous reset, so it keeps its power-up value while
+  // apb_pclk is stopped; the clk side takes no request or data until the
+  // APB domain is out of reset
+  hpxl_sync u_sync_apb_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_running)
+  );
+
   // clk side
   // refresh is set by a clk reset and asks the APB side for a fresh copy
-  assign capture = request_sync && !acknowledge;
+  assign capture = request_sync && apb_running && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -99,6 +99,11 @@ from = ["u_apb/request", "u_apb/acknowledge", "u_apb/refresh"]
 reason = "the commit request, its acknowledge and the refresh request each pass an hpxl_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_apb/q"]
+reason = "the APB domain's synchronized reset passes an hpxl_sync into clk, where it holds off the copy of a request until the APB domain is out of reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb/transfer", "u_apb/count_hold"]
 reason = "held while the request is up; transfer is copied once the synchronized request arrives, count_hold is read once the synchronized acknowledge arrives"
