@@ -89,9 +89,15 @@ module hpxl_reset_tb;
     forever #(CLK_NS / 2.0) clk = ~clk;
   end
 
+  // apb_pclk stays low while apb_pclk_enable is low
+  logic apb_pclk_enable = 1'b0;
+
   initial begin
     apb_pclk = 1'b0;
-    forever #(PCLK_NS / 2.0) apb_pclk = ~apb_pclk;
+    forever begin
+      #(PCLK_NS / 2.0) apb_pclk = apb_pclk_enable;
+      #(PCLK_NS / 2.0) apb_pclk = 1'b0;
+    end
   end
 
   // control outputs
@@ -229,6 +235,22 @@ module hpxl_reset_tb;
     end
   endtask
 
+  // the rasterizer ports stay closed while the APB domain is held in reset
+  int early_ready;
+
+  task automatic hold_closed(int count);
+    repeat (count) begin
+      clk_cycles(1);
+      if (rast_prim_ready !== 1'b0 || rast_quad_ready !== 1'b0) begin
+        if (early_ready == 0) begin
+          $display("XCHECK rasterizer ports not closed at %0.3f ns, %s: rast_prim_ready %b, rast_quad_ready %b",
+                   $realtime, phase, rast_prim_ready, rast_quad_ready);
+        end
+        early_ready++;
+      end
+    end
+  endtask
+
   int failed;
 
   initial begin
@@ -239,27 +261,49 @@ module hpxl_reset_tb;
       unknown_samples[index] = 0;
     end
 
-    // both resets from time zero, every other input unknown until idle
+    early_ready = 0;
+
+    // both resets from time zero with apb_pclk stopped, every other input unknown until idle
     phase = "both resets, inputs unknown";
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    pclk_cycles(4);
+    clk_cycles(16);
 
     // data inputs stay unknown, as their valids are low
     drive_idle();
     phase = "both resets, inputs idle";
     #(CLK_NS / 4.0);
     checking = 1'b1;
-    pclk_cycles(2);
+    clk_cycles(8);
 
+    // rst_n first, and apb_pclk starts only some 2,000 cycles later
+    #(CLK_NS * 0.3);
+    rst_n = 1'b1;
+    phase = "after rst_n release, apb_pclk stopped";
+    hold_closed(2000);
+    apb_pclk_enable = 1'b1;
+    phase = "after rst_n release, apb_pclk running, apb_presetn asserted";
+    hold_closed(56);
+
+    #1.3;
+    apb_presetn = 1'b1;
+    phase = "after both resets";
+    wait_ready(400);
+    clk_cycles(64);
+
+    // both resets in mid-idle, apb_presetn released first
+    #(CLK_NS * 0.37);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    phase = "both resets asserted";
+    pclk_cycles(8);
     #1.3;
     apb_presetn = 1'b1;
     phase = "after apb_presetn release, rst_n asserted";
     clk_cycles(16);
-
     #(CLK_NS * 0.3);
     rst_n = 1'b1;
-    phase = "after both resets";
+    phase = "after both resets, apb_presetn first";
     wait_ready(400);
     clk_cycles(64);
 
@@ -297,10 +341,14 @@ module hpxl_reset_tb;
     if (reports > 400) begin
       $display("XCHECK %0d changes not shown", reports - 400);
     end
+    if (early_ready > 0) begin
+      $display("XCHECK FAIL: rasterizer ports not closed in %0d clk cycles with the APB domain in reset",
+               early_ready);
+    end
     if (failed > 0) begin
       $display("XCHECK FAIL: %0d control outputs unknown", failed);
     end
-    else begin
+    if (early_ready == 0 && failed == 0) begin
       $display("XCHECK PASS: %0d control outputs known from idle inputs in reset to %0.3f ns", CONTROLS,
                $realtime);
     end

@@ -166,11 +166,14 @@ module hpxl_tb;
     end
   end
 
+  // apb_pclk_enable stops apb_pclk low, and the pulses keep their phase when it starts again
+  logic apb_pclk_enable = 1'b1;
+
   initial begin
     apb_pclk = 1'b0;
     #1.37;
     forever begin
-      #2.5 apb_pclk = 1'b1;
+      #2.5 apb_pclk = apb_pclk_enable;
       #2.5 apb_pclk = 1'b0;
     end
   end
@@ -224,6 +227,26 @@ module hpxl_tb;
   always @(posedge apb_pclk) begin
     if (checking_outputs && apb_presetn && $isunknown({apb_prdata, apb_pready, apb_pslverr})) begin
       fail("unknown value on an APB output");
+    end
+  end
+
+  // the rasterizer ports stay closed while the APB domain is held in reset
+  logic apb_held;
+  logic early_ready;
+  int held_cycles;
+
+  always @(posedge clk) begin
+    if (!apb_held || !rst_n) begin
+      held_cycles <= 0;
+      early_ready <= 1'b0;
+    end
+    else begin
+      held_cycles <= held_cycles + 1;
+      if ((rast_prim_ready || rast_quad_ready) && !early_ready) begin
+        early_ready <= 1'b1;
+        fail($sformatf("rasterizer ready %0d clk cycles after rst_n while apb_presetn is asserted and apb_pclk %s",
+                       held_cycles, apb_pclk_enable ? "runs" : "is stopped"));
+      end
     end
   end
 
@@ -382,10 +405,9 @@ module hpxl_tb;
   endtask
 
   // resets
-  task automatic start_up();
-    rst_n = 1'b0;
-    apb_presetn = 1'b0;
+  task automatic clear_state();
     checking_outputs = 1'b0;
+    apb_held = 1'b0;
     withhold = 4'b0000;
     stray_retire = 4'b0000;
     set_delays(32, 32);
@@ -395,6 +417,12 @@ module hpxl_tb;
     committed = CONFIG_RESET;
     score.set_config(CONFIG_RESET);
     reset_register_file();
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    clear_state();
     #23.3;
     apb_presetn = 1'b1;
     clk_cycles(12);
@@ -402,6 +430,35 @@ module hpxl_tb;
     rst_n = 1'b1;
     clk_cycles(4);
     checking_outputs = 1'b1;
+  endtask
+
+  // Both resets fall at time zero with apb_pclk stopped, and rst_n is released
+  // first, so the APB domain's flops keep their power-up values for 2,000 cycles.
+  // Only the gate-level runs start them away from zero.
+  task automatic start_up_pclk_late();
+    apb_pclk_enable = 1'b0;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    clear_state();
+
+    // offered from the first cycle
+    traffic.prim(1'b1);
+    traffic.quad(149, 180, 32'h0F0F_0F0F, 2'd2, FREQ_SAMPLE, 0);
+    traffic.random(8, 30);
+
+    clk_cycles(12);
+    #0.31;
+    rst_n = 1'b1;
+    apb_held = 1'b1;
+    clk_cycles(4);
+    checking_outputs = 1'b1;
+    clk_cycles(1996);
+    apb_pclk_enable = 1'b1;
+    pclk_cycles(10);
+    #1.9;
+    apb_presetn = 1'b1;
+    apb_held = 1'b0;
+    drain(20000);
   endtask
 
   // rst_n alone resets the shader models too, and the clk domain returns with the committed copy
@@ -849,12 +906,51 @@ module hpxl_tb;
     apb_expect(REG_SAMPLE1, partial, 32'hFFFF_FFFF);
   endtask
 
+  // The copy asked for by a clk reset waits while rst_n is held, and apb_presetn is
+  // then asserted with apb_pclk stopped. The request flop has a synchronous reset,
+  // so it stays up with the committed values until apb_pclk runs again.
+  task automatic stale_request();
+    config_t stale;
+    stale = CONFIG_RESET;
+    stale.positions = traffic.random_table();
+    stale.tile = 2'd2;
+    stale.idle = 8'd2;
+    stale.force_launch = 1'b1;
+    commit(stale);
+    clk_reset(8, 1'b0);
+    pclk_cycles(6);
+
+    apb_pclk_enable = 1'b0;
+    #7.9;
+    apb_presetn = 1'b0;
+    reset_register_file();
+    committed = CONFIG_RESET;
+    active = CONFIG_RESET;
+    score.set_config(CONFIG_RESET);
+
+    // the holding registers return to their defaults, so the copy after both resets is the reset one
+    traffic.prim(1'b1);
+    traffic.quad(149, 180, 32'hFFFF_FFFF, 2'd3, FREQ_SAMPLE, 0);
+    traffic.random(12, 30);
+    clk_release();
+    apb_held = 1'b1;
+    clk_cycles(2000);
+    apb_pclk_enable = 1'b1;
+    pclk_cycles(10);
+    #1.9;
+    apb_presetn = 1'b1;
+    apb_held = 1'b0;
+    drain(20000);
+    check_register_defaults();
+  endtask
+
   task automatic run_apbreset();
     config_t first;
     config_t second;
     set_delays(10, 30);
     traffic.gap_percent = 10;
     traffic.gap_max = 3;
+    stale_request();
     first = active;
     first.positions = traffic.random_table();
     first.tile = 2'd2;
@@ -987,7 +1083,12 @@ module hpxl_tb;
     traffic = u_rast.traffic;
     score = u_board.score;
     traffic.next_id = 16'(seed * 977);
-    start_up();
+    if (test == "apbreset") begin
+      start_up_pclk_late();
+    end
+    else begin
+      start_up();
+    end
     case (test)
       "workload": run_workload();
       "latency": run_latency();
