@@ -169,10 +169,13 @@ running.
 
 The two resets can be asserted and released in either order. After ``rst_n``
 is released the ``clk`` domain asks the APB domain for a fresh copy of the
-committed configuration, so ``rast_prim_ready`` and ``rast_quad_ready`` rise
-only once ``apb_pclk`` runs with ``apb_presetn`` released, every partition has
-returned its queue credits, and the copy has been applied. What a reset of one
-domain alone does is given in the specification (section Resets).
+committed configuration, and ``rast_prim_ready`` and ``rast_quad_ready`` rise
+only once every partition has returned its queue credits and the copy has been
+applied. The APB domain sends that copy only while ``apb_pclk`` runs with
+``apb_presetn`` released. A copy already sent when ``apb_presetn`` is asserted
+may still be applied. Otherwise it is sent, with the defaults, once the APB
+reset is released. What a reset of one domain alone does is given in the
+specification (section Resets).
 
 The first accesses after a reset behave as follows.
 
@@ -293,7 +296,7 @@ latency, quad taken at the north edge to its      cycles of ``clk``   source
 first sample beat, forced launch, no contention
 ================================================  ==================  ==============
 measured                                          20 (limit 24)       T19 bench
-pipeline table of the specification               20 to 21
+pipeline table of the specification               19 to 21
 ================================================  ==================  ==============
 
 The bench's sustained workload gives 7,980 samples per 1,000 cycles against a

@@ -2,15 +2,15 @@ Hambledon-PXL interface
 =======================
 
 All ports are synchronous to ``clk`` unless stated, and every transfer on a
-valid/ready link takes place in a cycle in which both are high. Bit fields are
-given as [msb:lsb].
+valid/ready link takes place in a cycle in which both are high. An offer may be
+withdrawn before it is taken. Bit fields are given as [msb:lsb].
 
 Top ports (hpxl_top)
 --------------------
 
-===================  =====  ======  =============================================
+===================  =====  ======  ===================================================
 port                 dir    width   meaning
-===================  =====  ======  =============================================
+===================  =====  ======  ===================================================
 clk                  in     1       main clock, 889 ps
 rst_n                in     1       clk domain reset, active low, asynchronous
 apb_pclk             in     1       APB clock, 5 ns, asynchronous to clk
@@ -25,7 +25,7 @@ shN_wave_valid       out    1       beat valid on link N (N = 0 to 3)
 shN_wave_hdr         out    1       beat is a header beat
 shN_wave_last        out    1       last beat of a wave
 shN_wave_data        out    192     beat
-shN_retire           in     1       one pulse returns one wave credit
+shN_retire           in     1       each cycle with retire high returns one wave credit
 apb_psel             in     1       APB select (apb_pclk)
 apb_penable          in     1       APB enable (apb_pclk)
 apb_pwrite           in     1       APB write (apb_pclk)
@@ -37,7 +37,7 @@ apb_pslverr          out    1       APB error (apb_pclk)
 scan_en              in     1       scan shift enable
 scan_in              in     40      chain inputs: 8 per partition, then 8 of the top
 scan_out             out    40      chain outputs, in the same order
-===================  =====  ======  =============================================
+===================  =====  ======  ===================================================
 
 Link N is served by partition ``u_partN``. The shader side of each link has no
 ready: the block sends a beat only when the wave it belongs to holds a credit.
@@ -79,8 +79,8 @@ Wave link
 A wave is its header beats (``wave_hdr`` high), one for each four quad entries,
 followed by ``ceil(count / 3)`` sample beats. ``wave_last`` marks the wave's
 final beat. Beats of one wave need not be in consecutive cycles. A wave starts
-only with a credit; the partition holds 8 after reset and gains one for each
-``retire`` pulse.
+only with a credit. The partition holds 8 after reset, and each cycle with
+``retire`` high returns one wave credit.
 
 Header beat:
 
@@ -167,16 +167,22 @@ offset   name         acc   reset    fields
                                      an open wave closes; 0 acts as 1
 0x008    COMMIT       rw    0x0      write with [0] set: start a commit; read: [0]
                                      busy
-0x00C    ERR_QUADS    ro    0x0      [15:0] quads dropped for a protocol error, at
-                                     the last commit, saturating
+0x00C    ERR_QUADS    ro    0x0      [15:0] quads dropped for a protocol error,
+                                     saturating, at the last commit, or at the copy
+                                     after a reset of the clk domain, which clears
+                                     them
 0x010    EMPTY_QUADS  ro    0x0      [15:0] quads dropped with no coverage at their
-                                     rate, at the last commit, saturating
+                                     rate, saturating, at the last commit, or at the
+                                     copy after a reset of the clk domain, which
+                                     clears them
 0x020    SAMPLE0      rw    table    entries 0 to 3, entry k in byte k: [3:0] x,
                                      [7:4] y, signed, 1/16 pixel
 0x024    SAMPLE1      rw    table    entries 4 to 7
 0x028    SAMPLE2      rw    table    entries 8 to 11
-0x02C    SAMPLE3      rw    table    entries 12 to 14; byte 3 reads zero
+0x02C    SAMPLE3      rw    table    entries 12 to 14
 =======  ===========  ====  =======  ================================================
+
+Bits outside the fields read zero and ignore writes.
 
 The reset table is the customary one: 1x (0, 0); 2x (4, 4), (-4, -4); 4x
 (-2, -6), (6, -2), (-6, 2), (2, 6); 8x (1, -3), (-1, 3), (5, 1), (-3, -5),
@@ -187,9 +193,14 @@ The configuration entry ``LAUNCH`` carries ``FORCE`` in bit 0 and ``IDLE`` in
 bits 15:8.
 
 ``COMMIT`` reads busy from the write that starts a commit until its acknowledge
-has returned, and also while the copy that follows a reset of the clk domain is
-in progress. Software reads ``COMMIT`` until busy is clear before it writes it.
-An access whose address bits [1:0] are not zero is unmapped.
+has returned, and also from at most four ``apb_pclk`` cycles after ``rst_n`` is
+asserted until the copy that follows the reset has been applied. Software reads
+``COMMIT`` until busy is clear before it writes it. A quad taken after
+``COMMIT`` reads busy clear uses the new table, launch settings and tile size,
+unless the APB domain was reset during the commit. One taken between the
+``COMMIT`` write and that read may use either. A reset of the APB domain ends
+the busy of a commit. An access whose address bits [1:0] are not zero is
+unmapped.
 
 Ordering outcomes
 -----------------

@@ -111,7 +111,8 @@ Primitive flow and the slot ring
 --------------------------------
 
 Plane slots form a ring of 64 and slot = ID mod 64. Primitive IDs arrive in
-sequence. The top keeps, for each partition, a busy bit for each slot. A primitive
+sequence. The first primitive after a reset of the clk domain may carry any ID.
+The top keeps, for each partition, a busy bit for each slot. A primitive
 is accepted only when its slot is free in all four partitions, every partition
 queue has a credit for the close marker of the previous primitive, and the
 alignment pipeline can take it.
@@ -130,7 +131,8 @@ against the newest accepted primitive:
 
 While no primitive has been accepted since reset, a quad waits. Once one has, a
 quad with any other ID is a protocol error: it is dropped and counted in
-``ERR_QUADS``. A quad is judged when it is taken, against the newest primitive
+``ERR_QUADS``. A quad of a wrong ID counts in ``ERR_QUADS`` alone, whatever its
+coverage. A quad is judged when it is taken, against the newest primitive
 taken before it, and a primitive taken in the same cycle counts after the quad.
 A primitive is not taken while a quad of the newest primitive waits at the port.
 
@@ -317,7 +319,7 @@ Apart from the first, a close falls between quads. Rule 2 uses the forced-launch
 setting in force when the quad was expanded, so a wave opened with forced launch
 holds exactly one quad part and its header beat may leave before its samples. A closed wave launches when a
 wave credit is available. The partition holds 8 credits after reset and gains one
-for each ``retire`` pulse; a pulse in reset is ignored.
+for each cycle with ``retire`` high. ``retire`` is ignored in reset.
 
 A wave is sent as its header beats, one for each four quad entries, then its
 sample beats of three samples. Only the last sample beat can be short, and the
@@ -336,12 +338,12 @@ to the clk domain by a four-phase request and acknowledge over ``hpxl_sync``
 synchronizers. The data are held while the request is up. The clk side takes a
 request only while the APB domain is out of reset, which it learns from the APB
 domain's synchronized reset passed through one more ``hpxl_sync``, because the
-request flop keeps its power-up value while ``apb_pclk`` is stopped. The clk side sends the
-sample table and launch settings down every partition's quad stream as
-configuration entries, so each takes effect between two quads, in order. The tile
-size is applied at the top, as described above. The acknowledge also carries the
-clk domain's counters back, so that a read of ``ERR_QUADS`` or ``EMPTY_QUADS``
-returns their values at the last commit.
+request flop keeps its power-up value while ``apb_pclk`` is stopped. The clk
+side sends the sample table and launch settings down every partition's quad
+stream as configuration entries, so each takes effect between two quads, in
+order. The tile size is applied at the top, as described above. The acknowledge
+also carries the clk domain's counters back to ``ERR_QUADS`` and
+``EMPTY_QUADS``.
 
 Resets
 ------
@@ -534,28 +536,43 @@ accessed in 97% of cycles.
 Pipeline and latency
 --------------------
 
-================================================  ==========
-stage                                             cycles
-================================================  ==========
-top input register, steer and credit check        2
-spine retiming to a partition                     2
-partition input register and queue                2
-scoreboard and issue                              1
-plane read (address, SRAM, output register)       2
-expander                                          2
-lane                                              5
-written-mask wait, when the broadcast is late     0 to 1
-bank write, read in the next cycle                2
-header beat, then the first sample beat           2
-total                                             20 to 21
-================================================  ==========
+The quad latency is counted in ``clk`` edges from the one that takes the quad to
+the one at which its first sample beat is valid, with forced launch and no
+contention. It equals the number of registers that the quad passes from the
+top's input register to the link's output register. At ``LANES`` = 2 they are:
 
-The limit is 24 cycles from a quad accepted at the north edge to its first sample
-beat at a partition output, with forced launch and no contention.
+========================================================  ==========
+stage                                                     cycles
+========================================================  ==========
+top input register, steer and credit check                2
+wait for a primitive offered in the same cycle            0 to 1
+spine retiming to a partition                             2
+partition input register and queue                        2
+scoreboard and issue                                      1
+plane read (SRAM, output register) and sample selection   2
+lane input register                                       1
+lane                                                      5
+bank write, read in the next cycle                        2
+second bank row, for a quad of more than two samples      0 to 1
+staging register, then the link's output register         2
+total                                                     19 to 21
+========================================================  ==========
+
+A quad taken after its primitive therefore reaches its first sample beat in 19
+cycles with one or two samples and in 20 with more, because a sample beat waits
+for three samples or the quad's last one. A quad offered in the same cycle as its
+primitive waits in the top's input register until the primitive is accepted, and
+takes 20 or 21. The broadcast is written to the plane store before the first
+quad of its primitive reaches the plane read, so the written-mask wait adds no
+cycle. The bench's latency run, which offers every quad at least one cycle after
+its primitive, measured 20. The limit is 24 cycles from a quad accepted at the
+north edge to its first sample beat at a partition output, with forced launch and
+no contention.
 
 Throughput: at ``LANES`` = 2 a wave of 32 samples forms in 16 cycles and needs 12
 or 13 beats, so the link is busy about 12 cycles in 16 at full 4x coverage. The
 workload that measures it draws primitives that each cover a block of 16 by 16
-quads at full 4x coverage and sample frequency, walks each block in 2x2-tile
+quads at full 4x coverage and sample frequency, walks each block in groups of
+2x2 tiles, the groups, the tiles of a group and the quads of a tile each in raster
 order, and moves to a new block for each primitive. The shader retires each wave
 32 cycles after its last beat.

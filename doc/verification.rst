@@ -116,10 +116,10 @@ Runs
      - stimulus and checks
      - covers
    * - ``workload``
-     - 8 primitives, each a 16 by 16 quad block at full 4x coverage and sample frequency, walked in 2x2-tile order, with each wave retired 32 cycles after its last beat. Prints ``samples_per_kcycle`` from the first to the last sample beat, and ``cycles``. Gives the activity for power.
+     - 8 primitives, each a 16 by 16 quad block at full 4x coverage and sample frequency, walked in groups of 2x2 tiles, the groups, the tiles of a group and the quads of a tile each in raster order, with each wave retired 32 cycles after its last beat. Prints ``samples_per_kcycle`` from the first to the last sample beat, and ``cycles``. Gives the activity for power.
      - R1, R2
    * - ``latency``
-     - Forced launch committed over APB, then 96 quads one at a time over all four partitions and every rate, half of them right behind their primitive. Prints ``quad_latency_cycles``, the largest number of cycles from a quad taken to the beat with its first sample.
+     - Forced launch committed over APB, then 96 quads one at a time over all four partitions and every rate, a third of them offered 16 cycles after their primitive was sent and the rest right behind it. Prints ``quad_latency_cycles``, the largest number of cycles from a quad taken to the beat with its first sample.
      - R11
    * - ``modes``
      - Register reset values, refused accesses (unmapped, read-only, COMMIT while busy), every rate and frequency with partial, single and out-of-rate coverage, centroid with partly covered pixels, special coefficients, three sample tables, empty quads, and ``ERR_QUADS`` and ``EMPTY_QUADS`` read after a commit.
@@ -140,7 +140,7 @@ Runs
      - ``rst_n`` alone in mid-traffic twice, asserted inside a wave on link 0, with ``retire`` pulses while it is held, a primitive and its quad offered in reset and in the first cycle after it, and an APB read; then 12 8x quads a link with credits withheld, where a counted stray pulse would let a ninth wave out. Then a committed table, four positions of the next one written without a commit, and a reset, after which the quads must use the committed table.
      - R7, S3
    * - ``apbreset``
-     - ``apb_presetn`` alone 0, 1 and 2 ``apb_pclk`` cycles after a COMMIT, and in mid-traffic, with an access in the first cycle after each. The registers return to their reset values, and the clk domain keeps its copy (the committed one or the one in flight, never the defaults). A clk reset then loads the defaults, and a commit after both resets works.
+     - Starts with both resets asserted and ``apb_pclk`` stopped, traffic offered from the first cycle, ``rst_n`` released first and the APB domain held stopped and in reset for 2,000 cycles; ``rast_prim_ready`` and ``rast_quad_ready`` must stay low until ``apb_presetn`` is released with ``apb_pclk`` running, and the quads must use the reset configuration. Then a commit of a new tile size, table, idle count and forced launch, a clk reset whose copy is asked for, and ``apb_presetn`` asserted with ``apb_pclk`` stopped before ``rst_n`` is released; the same checks follow, with the reset configuration. Then ``apb_presetn`` alone 0, 1 and 2 ``apb_pclk`` cycles after a COMMIT, and in mid-traffic, with an access in the first cycle after each. The registers return to their reset values, and the clk domain keeps its copy (the committed one or the one in flight, never the defaults). A clk reset then loads the defaults, and a commit after both resets works.
      - R14
    * - ``protocol``
      - 500 primitives, a third offered together with their first quad and some without quads, wrapping the 64-slot ring seven times and the 16-bit ID once, with quads of wrong IDs (some one bit away from the newest ID or the next one, bits 10 and 15 among them), and ``ERR_QUADS`` read after a commit. Before and after them, on every link, 48 full 8x quads behind withheld credits and then the next primitive, offered while the last of them waits at the port. The run fails if no primitive was offered that way.
@@ -165,17 +165,7 @@ Interpretations
 
 Where the specification leaves a choice, the bench takes the following reading.
 
-* A ``retire`` pulse is one cycle with ``retire`` high, and pulses in
-  consecutive cycles count separately.
-* Register bits outside the defined fields are not checked, except byte 3 of
-  ``SAMPLE3``, which reads zero.
 * The read data of a refused access are zero for writes as well as reads.
-* No quad is both of a wrong ID and empty at its rate, because the
-  specification does not say which counter takes it.
-* The rasterizer offers primitive P+1 only once the last quad of P has been
-  taken. The specification asks only that the quad has been presented.
-* A quad is earlier than a configuration entry when the block took it before
-  the COMMIT write, and later when it took it after the busy bit cleared.
 * ``rst_n`` takes effect at the first clock edge at which it is low, so no wave
   beat follows that edge.
 * A quad waits at the port from the cycle after it was first offered without
@@ -199,6 +189,9 @@ Not tested
 * The cycle in which ``rast_quad_ready`` falls after a tile-size commit. Only
   its effect, the order of same-pixel samples, is checked.
 * ``LANES`` values other than 2.
+* A quad that is both of a wrong ID and empty at its rate. Wrong-ID quads in
+  the ``protocol`` run always have full coverage, so the rule that such a quad
+  counts in ``ERR_QUADS`` alone is not exercised.
 
 Mutants
 -------
@@ -244,8 +237,11 @@ Two simulations of the project's own cover what the bench cannot.
 
 The four-state reset simulation (``make reset-xcheck``) runs in Icarus around
 ``hpxl_top``. Every input is unknown at time zero except the clocks and resets.
-Both resets are held while the other inputs go idle, and are released apart,
-and each is then asserted alone in mid-idle. From the time the inputs are idle,
+Both resets are held with ``apb_pclk`` stopped while the other inputs go idle.
+``rst_n`` is released first, and both rasterizer ready outputs must stay exactly
+0 for the 2,000 ``clk`` cycles before ``apb_pclk`` starts and the 10 after,
+until ``apb_presetn`` is released. Both resets are then asserted again in
+mid-idle and released apart, and each is asserted alone. From the time the inputs are idle,
 each of the 21 control outputs (valids, readies, ``wave_last``, ``wave_hdr``,
 ``apb_pready``, ``apb_pslverr`` and ``scan_out``) must be 0 or 1 on every
 falling edge of either clock. The check runs on the RTL in CI and on the
