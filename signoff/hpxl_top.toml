@@ -100,7 +100,7 @@ reason = "the commit request, its acknowledge and the refresh request each pass 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_apb/q"]
+from = ["u_rst_apb/rst_n"]
 reason = "the APB domain's synchronized reset passes an hpxl_sync into clk, where it holds off the copy of a request until the APB domain is out of reset"
 
 [[crossing]]
