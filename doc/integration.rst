@@ -195,8 +195,9 @@ APB                    ``apb_pready`` is low while the synchronized reset is ass
 =====================  ==============================================================
 
 The bench runs ``clkreset`` and ``apbreset`` apply each reset alone in
-mid-traffic with an access in the first cycle after it, and both pass at the
-top (T19 sign-off).
+mid-traffic with an access in the first cycle after it, and ``apbreset`` also
+starts with ``apb_pclk`` stopped and ``rst_n`` released first. Both pass at the
+top on the RTL and on the synthesized and final netlists (T23 sign-off).
 
 Power
 -----
