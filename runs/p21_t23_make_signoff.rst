@@ -71,10 +71,19 @@ before and after its swaps at the same figure:
    hpxl eco: after fast setup 142.0 ps, hold -1.0 ps
    hpxl eco: left min -1.0 ps u_align/id[0][23]$_DFF_P_/QN to u_spine/bc_data_stage[247]$_DFF_P_/D
 
-The path's launching flop is not among the flops that the ECO finds without a
-gate to slow down, so the path holds a gate that a swap could slow, and four
-swaps were undone because they raised a slew over the ceiling. Which gate on
-this path was tried, and why no other step fixed it, was not traced. T20 and
+Sign-off's FF hold report (functional mode) shows the cause. The data path
+is the launching flop's QN and one inverter (``u_align/_5535_``, INVx1 at LVT)
+straight into the stage's D, 39.3 ps in all. The two flops hang on different
+leaves of the top's register tree: the launching flop's clock arrives at
+283.2 ps through ``clkbuf_leaf_81_clk_top_regs`` (21.5 ps), the capturing
+flop's at 336.2 ps through ``clkbuf_leaf_89_clk_top_regs``, whose 14 loads give
+it 39.3 ps. Less 28.1 ps of common-path pessimism removal, 10 ps of
+uncertainty and 5.5 ps of hold time, the path misses by 0.989 ps. The launching
+flop is not among the flops that the ECO finds without a gate to slow down,
+because the inverter counts as one; the ECO's hold passes ended with four
+endpoints under the margin and no swap left, and four swaps were undone
+because they raised a slew over the ceiling. Whether the inverter's swap was
+one of them was not traced. T20 and
 T22, over the same partition without the new synchronizer, closed hold at
 +2.2 ps. The new synchronizer moves the top's placement, and with it the
 H-tree taps: the tap spread before the tap ECO was 18.2 ps (4.8 ps after it).
