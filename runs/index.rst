@@ -62,7 +62,7 @@ T21   hpxl_top   global placement                                               
                  fails
 T22   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0    3,216       ``t22_top_rebuild.rst``
 P21   hpxl_part  GDS, SIGNOFF PASS   +0.5       0           +6.5  0         0    7,400       ``p21_t23_make_signoff.rst``
-T23   hpxl_top   GDS, sign-off FAIL  (l)        (l)         -1.0  0         0    (l)         ``p21_t23_make_signoff.rst``
+T23   hpxl_top   GDS, sign-off (l)   +20.8      0           -1.0  0         0    3,242       ``p21_t23_make_signoff.rst``
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -104,5 +104,4 @@ the partition's verdict for that reason. T20's mutant run could not be started
 by the tool and passed when run apart; T22's passed in the run.
 
 (l) Sign-off failed on one hold path at FF (-0.989 ps) and on a crossing entry
-whose source name matched nothing. The figures of its report were not read
-before this row was written.
+whose source name matched nothing.

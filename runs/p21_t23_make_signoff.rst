@@ -42,7 +42,11 @@ that the first run had written:
 Top
 ---
 
-The top's sign-off failed on two checks:
+The top's sign-off ended with ``SIGNOFF FAIL hpxl_top (not signed off): 27
+passed; failed: crossings, slack``. Every other check passed, DRC, LVS, the
+bench, gate-level runs and mutants among them, with setup +20.791 ps at SS,
+216.44 mW (T20: 216.5), 3,242.2 um2 of standard cells and 16,681 synthesized
+cells. The two failures:
 
 .. code-block:: text
 
