@@ -115,12 +115,16 @@ export HPXL_ECO_RESIZE_MARGIN = 15
 
 # final report
 # The timing ECO of threshold-voltage swaps runs as in the partition, with its
-# targets and margins, after eco_taps.tcl has balanced the H-tree's taps on the
+# targets and margins, after eco_slew_guard.tcl has set the swaps' slew test
+# to the cells' own limit, eco_taps.tcl has balanced the H-tree's taps on the
 # routed wires, eco_hold_flops.tcl has slowed the flops that launch hold
 # paths without a gate, and eco_slew.tcl has given the driver of each net still
-# over a slew limit a faster threshold voltage.
+# over a slew limit a faster threshold voltage. After the gate swaps, the
+# launching flops of hold paths still under the margin take a slower voltage
+# (eco_swap.tcl of the top).
 export PRE_FINAL_REPORT_TCL = $(HPXL_FLOW)/final_pre.tcl
-export HPXL_ECO_STEPS = $(HPXL_FLOW)/eco_taps.tcl $(HPXL_FLOW)/eco_hold_flops.tcl $(HPXL_FLOW)/eco_slew.tcl
+export HPXL_ECO_STEPS = $(HPXL_FLOW)/eco_slew_guard.tcl $(HPXL_FLOW)/eco_taps.tcl \
+  $(HPXL_FLOW)/eco_hold_flops.tcl $(HPXL_FLOW)/eco_slew.tcl
 export HPXL_ECO_SETUP_TARGET = 0
 export HPXL_ECO_HOLD_MARGIN = 8
 export HPXL_ECO_SETUP_MARGIN = 5

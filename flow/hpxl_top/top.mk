@@ -77,7 +77,8 @@ HPXL_TOP_KEY_route := $(call hpxl_top_key,$(HPXL_TOP_KEY_cts),routing, \
 HPXL_TOP_KEY_eco := $(call hpxl_top_key,$(HPXL_TOP_KEY_route),slew eco, \
   $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_resize.tcl eco_parasitics.tcl view_limits.tcl eco_route.tcl net_names.tcl))
 HPXL_TOP_KEY_report := $(call hpxl_top_key,$(HPXL_TOP_KEY_eco),final report, \
-  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl eco_taps.tcl eco_hold_flops.tcl eco_slew.tcl final_post.tcl) \
+  $(addprefix $(HPXL_TOP_FLOW)/,final_pre.tcl taps.tcl eco_swap.tcl eco_slew_guard.tcl eco_taps.tcl eco_hold_flops.tcl \
+    eco_slew.tcl final_post.tcl) \
   $(addprefix $(HPXL_TOP_ROOT)/flow/common/,eco_swap.tcl eco_parasitics.tcl eco_apply.tcl net_names.tcl))
 HPXL_TOP_KEY_gds := $(call hpxl_top_key,$(HPXL_TOP_KEY_report),,$(HPXL_TOP_PART_GDS),$(HPXL_TOP_PART_GDS))
 
@@ -141,7 +142,7 @@ $(HPXL_TOP_STAMPS)/eco.$(HPXL_TOP_KEY_eco): | $(HPXL_TOP_STAMPS)/route.$(HPXL_TO
 	fi
 	touch $@
 
-HPXL_TOP_ECO := RUN_SCRIPT=$(HPXL_TOP_ROOT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
+HPXL_TOP_ECO := RUN_SCRIPT=$(HPXL_TOP_FLOW)/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
 $(eval $(call hpxl_top_stage,report,eco, \
   do-6_1_fill do-6_1_fill.sdc run do-6_final.sdc do-6_report,$(HPXL_TOP_CLOCK_FILES),$(HPXL_TOP_CLOCKED) $(HPXL_TOP_ECO)))
 
