@@ -451,11 +451,15 @@ only the nets of the resized cells, with the other wires kept, stopped on a
 pin without an access point (DRT-1231) on a trial.
 
 The final report's timing ECO swaps threshold voltages on the routed database
-as in the partition, after the H-tree's tap balance. A hold path whose gates
-are all at the slowest voltage, such as a scan chain link from one flop's QN
-straight to the next flop's SI, gets its launching flop slowed instead
-(``flow/hpxl_top/eco_hold_flops.tcl``), where the flop's output keeps the
-setup margin.
+as in the partition, after the H-tree's tap balance, through the top's own
+script (``flow/hpxl_top/eco_swap.tcl``), which runs the partition's swaps with
+the top's steps. A hold path whose gates are all at the slowest voltage, such
+as a scan chain link from one flop's QN straight to the next flop's SI, gets
+its launching flop slowed ahead of the gate swaps
+(``flow/hpxl_top/eco_hold_flops.tcl``), and so does every hold path that the
+gate swaps leave under the 8 ps margin, after them; the flop's output keeps
+the setup margin. In T23 the one gate of a path, an inverter, could not be
+slowed, and the path missed hold at FF by 0.989 ps.
 
 The slew ECO leaves a net whose driver is a flop as it is, since the scan
 flops have no stronger size that the flow may use, and its own route lays the
@@ -468,8 +472,13 @@ the next faster threshold voltage of the same cell, which keeps the footprint
 and the routed wires. A partition pin's limit is the ``max_transition`` of the
 partition's slow view. The swap stays only where it lowers the net's worst
 slew and leaves hold at the driver's output at the 8 ps margin; a net left over
-is listed in the ECO's log. The swaps that follow keep a net's slew under 90%
-of its limit or no worse than before. On T19 the step took the drivers of the
+is listed in the ECO's log. A swap that follows stays when the worst slew at
+the cell pins of its nets is no worse than before, or under 90% of the
+cells' own limit (``flow/hpxl_top/eco_slew_guard.tcl``); on nets that reach a
+partition pin, under 90% of the least slew limit in the design, a partition
+input's at FF (18.6 ps in T23). Up to T23 that least limit applied to every
+net, so that a hold swap stayed only on nets under 16.7 ps, and T23's ECO
+undid four. On T19 the step took the drivers of the
 spine nets ``_0929_`` and ``_0936_`` (SDFHx1) from LVT to SLVT, which brought
 them from 103% and 101% to 91% and 88% of their limits, and left no pin over
 its limit.

@@ -197,7 +197,8 @@ APB                    ``apb_pready`` is low while the synchronized reset is ass
 The bench runs ``clkreset`` and ``apbreset`` apply each reset alone in
 mid-traffic with an access in the first cycle after it, and ``apbreset`` also
 starts with ``apb_pclk`` stopped and ``rst_n`` released first. Both pass at the
-top on the RTL and on the synthesized and final netlists (T23 sign-off).
+top on the RTL and on the synthesized and final netlists (T23 and T24
+sign-off).
 
 Power
 -----

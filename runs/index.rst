@@ -63,6 +63,8 @@ T21   hpxl_top   global placement                                               
 T22   hpxl_top   GDS, sign-off (k)   +27.7      0           +2.2  0         0    3,216       ``t22_top_rebuild.rst``
 P21   hpxl_part  GDS, SIGNOFF PASS   +0.5       0           +6.5  0         0    7,400       ``p21_t23_make_signoff.rst``
 T23   hpxl_top   GDS, sign-off (l)   +20.8      0           -1.0  0         0    3,242       ``p21_t23_make_signoff.rst``
+T24   hpxl_top   GDS, SIGNOFF PASS   +20.8      0           +8.0  0         0    3,242       ``t24_top_hold_eco.rst``
+                 (m)
 ====  =========  ==================  =========  ==========  ====  ========  ===  ==========  ===========================
 
 (a) Read with ``scan_en`` held at 0, as sign-off's functional mode does. The
@@ -105,3 +107,7 @@ by the tool and passed when run apart; T22's passed in the run.
 
 (l) Sign-off failed on one hold path at FF (-0.989 ps) and on a crossing entry
 whose source name matched nothing.
+
+(m) T23's routed database through the final stage again (fill, timing ECO,
+final report, GDS) with the top's hold ECO of commit e8e2fbe; ``make
+signoff`` at e8e2fbe passed every step, with P21's partition.
