@@ -141,12 +141,26 @@ The command ended at 02:04, 1 hour 22 minutes after it began. The layout
 pictures under ``runs/pictures`` were made from P21's and T24's databases by
 ``make pictures`` at e8e2fbe.
 
+Release run
+-----------
+
+``signoff run signoff/hpxl_top.toml --release`` on T24's database at e8e2fbe,
+with its own ``--out`` folder, compared the figures with the record that the
+``make signoff`` above had written into the build's checkout:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hpxl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release run was not repeated at e8e2fbe; P21's, at 5106bb1
+on the same database, passed (record P21 and T23).
+
 Not done
 --------
 
-``signoff run --release`` was not run on T24, and release 1.1 is not made: the
-release asks for one ``make signoff`` from an empty build folder at the
-release commit, and this build folder holds the partition's stages of commit
-4e0fa11 and the top's of 5106bb1. ``runs/signoff.csv``, which both ``--record``
-runs rewrote in the build's checkout, was not committed, so it still holds
-release 1.0's figures.
+Release 1.1 is not made: the release asks for one ``make signoff`` from an
+empty build folder at the release commit, and this build folder held the
+partition's stages of commit 4e0fa11 and the top's of 5106bb1.
+``runs/signoff.csv``, which both ``--record`` runs rewrote in the build's
+checkout, was not committed, so it still holds release 1.0's figures.
